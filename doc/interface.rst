@@ -27,9 +27,21 @@ and leaves it on one edge. A reset has these effects:
   then. A transfer accepted in the cycle just before ``req_ready`` falls is
   taken into live logic and is dropped with the other packets in flight.
 
-After ``rst_n`` rises, ``req_ready`` rises within 8 cycles. A packet offered in
-the first cycle in which ``req_ready`` is high is accepted and processed
-normally.
+The reset timing counts rising edges of ``clk``. Let edge *R* be the first
+rising edge after ``rst_n`` falls, however short the low pulse is.
+
+* Transfers on edges *R* and *R* + 1 are accepted and then dropped.
+  ``req_ready`` is low from edge *R* + 1 on.
+* Every flop outside the reset synchronizer is cleared on edge *R* + 2 and on
+  every later edge until the reset is released.
+* Results loaded on edges up to *R* + 1 are delivered normally, and
+  ``res_valid`` is low from edge *R* + 2 on. A lookup accepted on edge *n*
+  therefore returns its result when *n* + 36 ≤ *R* + 1, and is dropped
+  otherwise.
+
+Let edge *S* be the first rising edge at which ``rst_n`` is high again.
+``req_ready`` rises on edge *S* + 3, and a transfer on edge *S* + 4, the first
+edge at which ``req_ready`` is high, is accepted and processed normally.
 
 Top-level ports
 ---------------
