@@ -308,7 +308,7 @@ and 24 bits by the leaf.
      - 0 to 12, expanded to every index that they cover
    * - Tile 0
      - 51:45
-     - 12 to 18
+     - 13 to 18
    * - Tile 1
      - 44:38
      - 19 to 25
@@ -325,7 +325,8 @@ and 24 bits by the leaf.
 Within a tile, the 7 key bits are the chunk *c* (0 to 127) and a prefix of
 relative length *l* (0 to 6) and value *v* (its *l* bits that follow the
 tile's start) matches when the top *l* bits of *c* equal *v*. A prefix of
-relative length 7 is held by the child node as relative length 0. Every stage
+relative length 7 is held by the child node as relative length 0. Tile 0
+never holds relative length 0, because the root holds /12. Every stage
 passes on the best result found so far (a valid bit and a 13-bit result
 index). A matching result in a later stage always replaces the earlier one,
 because it is longer.
