@@ -16,10 +16,12 @@ A tile named in ``formats`` takes the given format for every node there, and
 a skip path never runs across such a tile. A node that cannot take the forced
 format raises ValueError.
 
-Lines and result indices are taken from one allocator per memory, which
-starts at 0 and never reuses space. With a nonzero seed the allocators start
-at random points and wrap round the end of their memory, node order is
-shuffled, and leaf pointers carry a random bit 8 (which the leaf ignores).
+Lines and result indices are taken first fit from one allocator per memory.
+A dense node needs only the slots at base + chunk for the chunks that it
+uses, so other nodes can fill the holes of a sparse dense block. With a
+nonzero seed the allocators start at random points and wrap round the end of
+their memory, node order is shuffled, and leaf pointers carry a random bit 8
+(which the leaf ignores).
 The line layouts are those of stride 7. ``format_sizes`` evaluates the format
 sizes at any stride.
 """
@@ -270,15 +272,31 @@ class Allocator:
         self.name = name
         self.size = size
         self.next = start % size
+        self.free = [True] * size
         self.used = 0
 
+    def fit(self, offsets):
+        # Place a pattern of offsets from one base, so a sparse dense node leaves its holes to other nodes.
+        if self.used + len(offsets) > self.size:
+            raise ValueError(f"{self.name} overflows: {self.used} of {self.size} in use, {len(offsets)} more needed")
+        for step in range(self.size):
+            start = (self.next + step) % self.size
+            if all(self.free[(start + offset) % self.size] for offset in offsets):
+                for offset in offsets:
+                    self.free[(start + offset) % self.size] = False
+                self.used += len(offsets)
+                self.next = (start + offsets[-1] + 1) % self.size
+                return start
+        raise ValueError(f"{self.name} has no room for a block of {len(offsets)} in a span of {offsets[-1] + 1}")
+
     def take(self, count):
-        if self.used + count > self.size:
-            raise ValueError(f"{self.name} overflows: {self.used} of {self.size} in use, {count} more needed")
-        start = self.next
-        self.next = (self.next + count) % self.size
-        self.used += count
-        return start
+        return self.fit(range(count))
+
+
+class Block:
+    def __init__(self, offsets):
+        self.offsets = list(offsets)
+        self.start = None
 
 
 class Compiler:
@@ -305,21 +323,25 @@ class Compiler:
             self.routes[(value, length)] = result
 
         self.tables = Tables()
-        self.result_values = [0] * RESULT_INDICES
         self.nodes = [{} for _ in range(TILES)]
         self.leaves = {}
-        self.placed = [[] for _ in range(TILES + 1)]
-
-        offset = (lambda size: self.random.randrange(size)) if seed else (lambda size: 0)
-        self.lines = [Allocator(f"tile {tile} node memory", TILE_LINES, offset(TILE_LINES)) for tile in range(TILES)]
-        self.lines.append(Allocator("leaf memory", LEAF_LINES, offset(LEAF_LINES)))
-        self.indices = Allocator("result table", RESULT_INDICES, offset(RESULT_INDICES))
+        self.reached = [[] for _ in range(TILES + 1)]
+        self.location = {}
+        self.plans = {}
+        self.line_blocks = [[] for _ in range(TILES + 1)]
+        self.result_blocks = []
 
     def node(self, tile, path):
         return self.nodes[tile].setdefault(path, Node())
 
     def run(self):
-        # sort routes into stages
+        self.sort_routes()
+        self.plan()
+        self.allocate()
+        self.encode()
+        return self.tables
+
+    def sort_routes(self):
         for (value, length), result in self.routes.items():
             if length <= ROOT_BITS:
                 continue
@@ -327,54 +349,14 @@ class Compiler:
             for tile in range(stage):
                 self.node(tile, top(value, tile_start(tile))).children.add(chunk(value, tile))
             if stage == TILES:
-                leaf_path = top(value, KEY_BITS - LEAF_BITS)
-                self.leaves.setdefault(leaf_path, []).append((length - (KEY_BITS - LEAF_BITS), bits(value, 0, LEAF_BITS), result))
+                item = (length - (KEY_BITS - LEAF_BITS), bits(value, 0, LEAF_BITS), result)
+                self.leaves.setdefault(top(value, KEY_BITS - LEAF_BITS), []).append(item)
             else:
                 relative = length - tile_start(stage)
-                self.node(stage, top(value, tile_start(stage))).results[(relative, chunk(value, stage) >> (STRIDE - relative))] = result
+                slot = (relative, chunk(value, stage) >> (STRIDE - relative))
+                self.node(stage, top(value, tile_start(stage))).results[slot] = result
 
-        self.build_root()
-        for tile in range(TILES):
-            order = list(self.placed[tile])
-            if self.seed:
-                self.random.shuffle(order)
-            for path, line in order:
-                self.tables.tiles[tile][line] = self.encode(tile, path)
-        self.build_leaf()
-
-        # pack results
-        for index, value in enumerate(self.result_values):
-            self.tables.results[index // RESULTS_PER_LINE] |= value << (32 * (index % RESULTS_PER_LINE))
-        return self.tables
-
-    def place(self, stage, path, start, offset=0):
-        # Leaf pointers are 9 bits wide and the leaf ignores bit 8.
-        line = (start + offset) % self.lines[stage].size
-        self.placed[stage].append((path, line))
-        if stage == TILES and self.seed:
-            return line + LEAF_LINES * self.random.randrange(2)
-        return line
-
-    def new_result(self, value):
-        index = self.indices.take(1)
-        self.result_values[index] = value
-        return index
-
-    def build_root(self):
-        root = self.tables.root
-        short = sorted(((length, value, result) for (value, length), result in self.routes.items() if length <= ROOT_BITS))
-        for length, value, result in short:
-            index = self.new_result(result)
-            first = top(value, ROOT_BITS)
-            for entry in range(first, first + (1 << (ROOT_BITS - length))):
-                root[entry] = (index << 11) | (1 << 10)
-
-        paths = sorted(self.nodes[0])
-        if self.seed:
-            self.random.shuffle(paths)
-        for path in paths:
-            line = self.place(0, path, self.lines[0].take(1))
-            root[path] |= (line << 1) | 1
+    # Format choice
 
     def skip_path(self, tile, path):
         members = []
@@ -402,7 +384,8 @@ class Compiler:
     def choose(self, tile, node, skip):
         forced = self.forced.get(tile)
         if forced == "skip" and skip is None:
-            raise ValueError(f"a tile {tile} node cannot be a skip node: {len(node.children)} children, {len(node.results)} results")
+            raise ValueError(f"a tile {tile} node cannot be a skip node: "
+                             f"{len(node.children)} children, {len(node.results)} results")
         if forced == "keylist" and node.entries() > KEYLIST_ENTRIES:
             raise ValueError(f"a tile {tile} node has {node.entries()} entries, more than a key list holds")
         if forced:
@@ -415,100 +398,201 @@ class Compiler:
             return "dense"
         return "bitmap"
 
-    def encode(self, tile, path):
+    def reach(self, stage, path, block, offset=0):
+        self.reached[stage].append(path)
+        self.location[(stage, path)] = (block, offset)
+
+    def line_block(self, stage, offsets):
+        block = Block(offsets)
+        self.line_blocks[stage].append(block)
+        return block
+
+    def result_block(self, routes):
+        # Routes are given by offset, so a dense node can leave holes in its block.
+        block = Block(sorted(routes))
+        block.routes = routes
+        self.result_blocks.append(block)
+        return block
+
+    def plan(self):
+        root_paths = sorted(self.nodes[0])
+        if self.seed:
+            self.random.shuffle(root_paths)
+        for path in root_paths:
+            self.reach(0, path, self.line_block(0, [0]))
+        self.root_results = []
+        for (value, length), route in sorted(self.routes.items(), key=lambda item: item[0][1]):
+            if length <= ROOT_BITS:
+                self.root_results.append((value, length, self.result_block({0: route})))
+
+        for tile in range(TILES):
+            for path in self.reached[tile]:
+                node = self.nodes[tile][path]
+                skip = self.skip_path(tile, path)
+                name = self.choose(tile, node, skip)
+                plan = {"name": name}
+                self.plans[(tile, path)] = plan
+                children = sorted(node.children)
+                stage = tile + 1
+
+                if name == "skip":
+                    members, result, stage, target = skip
+                    plan["skip"] = (members, stage)
+                    self.reach(stage, target, self.line_block(stage, [0]))
+                    plan["target"] = target
+                    if result is not None:
+                        plan["result"] = (result[0], self.result_block({0: result[1]}))
+
+                elif name == "keylist":
+                    for child in children:
+                        self.reach(stage, (path << STRIDE) | child, self.line_block(stage, [0]))
+                    ranked = sorted(node.results.items(), key=lambda item: (-item[0][0], item[0][1]))
+                    plan["results"] = [(slot, self.result_block({0: route})) for slot, route in ranked]
+
+                elif name == "dense":
+                    if children:
+                        block = self.line_block(stage, [child - children[0] for child in children])
+                        for child in children:
+                            self.reach(stage, (path << STRIDE) | child, block, child - children[0])
+                    covered = {}
+                    for index in range(CHUNKS):
+                        for relative in range(STRIDE - 1, -1, -1):
+                            route = node.results.get((relative, index >> (STRIDE - relative)))
+                            if route is not None:
+                                covered[index] = route
+                                break
+                    if covered:
+                        first = min(covered)
+                        plan["first"] = first
+                        plan["block"] = self.result_block({index - first: route for index, route in covered.items()})
+
+                else:
+                    if children:
+                        block = self.line_block(stage, range(len(children)))
+                        for rank, child in enumerate(children):
+                            self.reach(stage, (path << STRIDE) | child, block, rank)
+                    ranked = sorted(node.results.items(), key=lambda item: (1 << item[0][0]) - 1 + item[0][1])
+                    if ranked:
+                        plan["block"] = self.result_block({rank: route for rank, (_, route) in enumerate(ranked)})
+
+    # Allocation
+
+    def allocate(self):
+        offset = (lambda size: self.random.randrange(size)) if self.seed else (lambda size: 0)
+        names = [f"tile {tile} node memory" for tile in range(TILES)] + ["leaf memory"]
+        sizes = [TILE_LINES] * TILES + [LEAF_LINES]
+        for stage in range(TILES + 1):
+            allocator = Allocator(names[stage], sizes[stage], offset(sizes[stage]))
+            self.place(allocator, self.line_blocks[stage])
+        self.place(Allocator("result table", RESULT_INDICES, offset(RESULT_INDICES)), self.result_blocks)
+
+    def place(self, allocator, blocks):
+        # Place the widest blocks first, so that single lines cannot fragment the memory under them.
+        for block in sorted(blocks, key=lambda block: (-block.offsets[-1], -len(block.offsets))):
+            block.start = allocator.fit(block.offsets)
+
+    def line(self, stage, path):
+        block, offset = self.location[(stage, path)]
+        size = LEAF_LINES if stage == TILES else TILE_LINES
+        return (block.start + offset) % size
+
+    def pointer(self, stage, line):
+        # Leaf pointers are 9 bits wide and the leaf ignores bit 8.
+        if stage == TILES and self.seed:
+            return (line + LEAF_LINES * self.random.randrange(2)) % TILE_LINES
+        return line
+
+    # Encoding
+
+    def encode(self):
+        results = [0] * RESULT_INDICES
+        for block in self.result_blocks:
+            for offset, route in block.routes.items():
+                results[(block.start + offset) % RESULT_INDICES] = route
+        for index, value in enumerate(results):
+            self.tables.results[index // RESULTS_PER_LINE] |= value << (32 * (index % RESULTS_PER_LINE))
+
+        root = self.tables.root
+        for value, length, block in self.root_results:
+            first = top(value, ROOT_BITS)
+            for entry in range(first, first + (1 << (ROOT_BITS - length))):
+                root[entry] = (block.start << 11) | (1 << 10)
+        for path in self.reached[0]:
+            root[path] |= (self.line(0, path) << 1) | 1
+
+        for tile in range(TILES):
+            for path in self.reached[tile]:
+                self.tables.tiles[tile][self.line(tile, path)] = self.encode_node(tile, path)
+
+        for path in self.reached[TILES]:
+            items = self.leaves[path]
+            if len(items) > LEAF_ENTRIES:
+                raise ValueError(f"leaf line for {path << LEAF_BITS:#018x}/40 needs {len(items)} entries, "
+                                 f"more than {LEAF_ENTRIES}")
+            word = 0
+            for number, (length, key, route) in enumerate(sorted(items, key=lambda item: (-item[0], item[1]))):
+                word |= (route << 30 | key << 6 | length << 1 | 1) << (64 * number)
+            self.tables.leaf[self.line(TILES, path)] = word
+
+    def encode_node(self, tile, path):
         node = self.nodes[tile][path]
-        skip = self.skip_path(tile, path)
-        name = self.choose(tile, node, skip)
+        plan = self.plans[(tile, path)]
+        name = plan["name"]
         stage = tile + 1
         children = sorted(node.children)
 
         if name == "skip":
-            members, result, stage, target_path = skip
-            span = len(members) - 1
+            members, stage = plan["skip"]
             walk = 0
             for member in members:
                 walk = (walk << STRIDE) | member
-            target = self.place(stage, target_path, self.lines[stage].take(1))
+            target = self.pointer(stage, self.line(stage, plan["target"]))
+            span = len(members) - 1
             line = FMT_SKIP | (span << 3) | ((walk << (SKIP_BITS - STRIDE * len(members))) << 5) | (target << 33)
-            if result is not None:
-                length, route = result
-                line |= (1 << 42) | (length << 43) | (self.new_result(route) << 48)
+            if "result" in plan:
+                length, block = plan["result"]
+                line |= (1 << 42) | (length << 43) | (block.start << 48)
             return line
 
         if name == "keylist":
             items = []
             for child in children:
-                pointer = self.place(stage, (path << STRIDE) | child, self.lines[stage].take(1))
+                pointer = self.pointer(stage, self.line(stage, (path << STRIDE) | child))
                 items.append((1 << 24) | (pointer << 11) | (1 << 10) | (STRIDE << 7) | child)
-            for (relative, value), route in sorted(node.results.items(), key=lambda item: (-item[0][0], item[0][1])):
-                index = self.new_result(route)
-                items.append((1 << 24) | (index << 11) | (relative << 7) | (value << (STRIDE - relative)))
+            for (relative, value), block in plan["results"]:
+                items.append((1 << 24) | (block.start << 11) | (relative << 7) | (value << (STRIDE - relative)))
             line = FMT_KEYLIST
             for number, item in enumerate(items):
                 line |= item << (WORD_BITS * (number // KEYLIST_PER_WORD) + 3 + 25 * (number % KEYLIST_PER_WORD))
             return line
 
+        child_base = 0
+        result_base = 0
         if name == "dense":
-            child_base = 0
             child_valid = 0
             if children:
-                start = self.lines[stage].take(children[-1] - children[0] + 1)
-                child_base = (start - children[0]) % TILE_LINES
-                if stage == TILES and self.seed:
-                    child_base = (child_base + LEAF_LINES * self.random.randrange(2)) % TILE_LINES
+                first = self.line(stage, (path << STRIDE) | children[0])
+                child_base = self.pointer(stage, (first - children[0]) % TILE_LINES)
                 for child in children:
-                    self.place(stage, (path << STRIDE) | child, start, child - children[0])
                     child_valid |= 1 << child
-
-            covered = {}
-            for index in range(CHUNKS):
-                for relative in range(STRIDE - 1, -1, -1):
-                    route = node.results.get((relative, index >> (STRIDE - relative)))
-                    if route is not None:
-                        covered[index] = route
-                        break
-            result_base = 0
             result_valid = 0
-            if covered:
-                first = min(covered)
-                start = self.indices.take(max(covered) - first + 1)
-                result_base = (start - first) % RESULT_INDICES
-                for index, route in covered.items():
-                    self.result_values[(result_base + index) % RESULT_INDICES] = route
-                    result_valid |= 1 << index
+            if "block" in plan:
+                result_base = (plan["block"].start - plan["first"]) % RESULT_INDICES
+                for offset in plan["block"].routes:
+                    result_valid |= 1 << (plan["first"] + offset)
             return FMT_DENSE | (child_base << 3) | (result_base << 12) | (child_valid << 128) | (result_valid << 256)
 
-        # bitmap
         external = 0
-        child_base = 0
         if children:
-            start = self.lines[stage].take(len(children))
-            child_base = start
-            if stage == TILES and self.seed:
-                child_base += LEAF_LINES * self.random.randrange(2)
-            for rank, child in enumerate(children):
-                self.place(stage, (path << STRIDE) | child, start, rank)
+            child_base = self.pointer(stage, self.line(stage, (path << STRIDE) | children[0]))
+            for child in children:
                 external |= 1 << child
         internal = 0
         for relative, value in node.results:
             internal |= 1 << ((1 << relative) - 1 + value)
-        result_base = 0
-        if node.results:
-            result_base = self.indices.take(len(node.results))
-            ranked = sorted(node.results.items(), key=lambda item: (1 << item[0][0]) - 1 + item[0][1])
-            for rank, (_, route) in enumerate(ranked):
-                self.result_values[(result_base + rank) % RESULT_INDICES] = route
+        if "block" in plan:
+            result_base = plan["block"].start
         return FMT_BITMAP | (child_base << 3) | (result_base << 12) | (external << 128) | (internal << 256)
-
-    def build_leaf(self):
-        for path, line in self.placed[TILES]:
-            items = self.leaves[path]
-            if len(items) > LEAF_ENTRIES:
-                raise ValueError(f"leaf line for {path << LEAF_BITS:#018x}/40 needs {len(items)} entries, more than {LEAF_ENTRIES}")
-            word = 0
-            for number, (length, key, route) in enumerate(sorted(items, key=lambda item: (-item[0], item[1]))):
-                word |= (route << 30 | key << 6 | length << 1 | 1) << (64 * number)
-            self.tables.leaf[line] = word
 
 
 def compile_tables(prefixes, formats=None, seed=0):
