@@ -1,0 +1,170 @@
+Burlap-LPM design review
+========================
+
+The plan was worked through concrete cases before any design work, and the
+architecture changes that followed were reviewed again in the same way. Every
+fault found is listed below with its failing case. The specification and the
+interface specification carry the fixes. Runs marked "not yet run" have not
+been performed, so the fault they cover is still open on that count.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - A tile-1 key list holds a /22 result entry and a child entry toward a
+       /30. A key that matches both and then misses below loses the /22 when
+       the first matching entry wins.
+     - Serious
+     - Two independent priority picks. The first matching result entry sets
+       the best result, and the first matching child entry gives the next
+       line.
+     - ``+test=formats``, ``python3 model/selftest.py`` (nested key-list case)
+   * - 2
+     - A tile-1 skip node leads to a /45 and carries a /26. Applied only on a
+       full match, the /26 is lost for a key that leaves the path at bit 30.
+       Applied always, it is given wrongly to a key that leaves at bit 40.
+     - Minor
+     - The skip node carries its result's length along the path, and the
+       result applies when the key matches the path up to that length.
+     - ``+test=formats``, ``python3 model/selftest.py`` (skip-path cases)
+   * - 3
+     - After idle, a lookup sits in a gated root hop register that keeps
+       valid set, so tile 0 takes it on every edge of its wake window.
+       ``res_valid`` sticks high in the same way, a gated register ignores
+       the synchronous reset, and a scanned-in enable of 0 stops the shift
+       clock.
+     - Serious
+     - Valid flops and ``res_valid`` are never gated. Payload gates are
+       enabled by the incoming valid bit ORed with reset and ``test_mode``,
+       inside the partitions as well.
+     - ``+test=idle``, ``+test=reset_traffic``, ``+test=reset_pulse``, the
+       scan shift simulation (not yet run)
+   * - 4
+     - ``rst_n`` falls 20 ps before an edge with ``req_valid`` high, and the
+       ingress register, already in reset, completes the transfer. With a
+       one-cycle pulse the partitions reset two edges after the top, so the
+       leaf returns a packet that should be dropped and a write on the first
+       hop can commit half-cleared at a wrong address.
+     - Serious
+     - ``rst_n`` clears only the synchronizer. All other flops are reset
+       synchronously from one pipeline tapped at equal depth, ``req_ready``
+       one edge earlier. No macro is enabled in reset, the clock gates are
+       forced on from the synchronizer's output, and ``test_mode`` bypasses
+       the synchronizer.
+     - ``+test=reset_traffic``, ``+test=reset_pulse``, the four-state
+       simulation after reset (not yet run), the gate-level bench runs (not
+       yet run)
+   * - 5
+     - A tile decode in one cycle needs about 1.75 ns for a bitmap node at the
+       slow corner in RVT (popcount alone about 1.0 ns), and about 1.1 ns in
+       SLVT.
+     - Serious
+     - Two decode stages and six edges per tile, for a latency of 36 of 40.
+       The chunk masks are formed during the RAM cycle.
+     - ``runs/lpm_tile_place.rst``, ``+test=workload`` (latency)
+   * - 6
+     - A 180 × 105 µm tile less 11,236 µm² of macros leaves 7,664 µm² for
+       1,700 to 2,500 µm² of cells, 22% to 33% utilization against 54%.
+     - Serious
+     - Pair channels of about 6 µm with pin escapes on M5, a logic band set
+       from the synthesized area at 54%, a tile of about 160 × 100 µm, and
+       the leaf, spine and die derived from it.
+     - ``runs/lpm_tile_place.rst``, ``runs/lpm_leaf_place.rst``,
+       ``runs/lpm_top_place.rst``, ``scripts/check_floorplan.tcl``
+   * - 7
+     - Two 180 µm tiles and a 12 µm channel need 372 µm in a 370 µm die, and
+       the height needs 434 µm in 420 µm, so the channels cannot exist as
+       drawn.
+     - Minor
+     - Channels of 10 µm between the tiles of a row and 6 µm between a tile
+       and the spine, in a die of about 330 × 410 µm.
+     - ``runs/lpm_top_floorplan.rst``, ``scripts/check_floorplan.tcl``
+   * - 8
+     - At stride 6 a leaf entry is 66 bits, and 16 entries need 1,056 bits of
+       a 1,024-bit line.
+     - Minor
+     - Superseded by row 15, which fixes the stride at 7.
+     - ``python3 model/selftest.py`` (format-size check at strides 6, 7 and 8)
+   * - 9
+     - Counted from the clock pin, ``req_ready`` and ``res_*`` miss their
+       450 ps and 400 ps budgets by 40 to 230 ps once the port registers are
+       balanced to the partitions' flops.
+     - Reported as fatal, no change
+     - The budgets count from the mean clock arrival, to which the chip's
+       tree balances the parser's and the resolver's flops. The port
+       registers must lie within 30 ps of that mean.
+     - ``doc/constraints.rst`` and ``constraints/lpm_top_func.sdc``, the
+       top's clock-tree run (not yet run)
+   * - 10
+     - Recomputed at the slow corner, the gate-enable path leaves 330 to
+       430 ps of setup margin, not the 500 ps stated.
+     - Minor
+     - The specification states about 350 ps and derives it.
+     - The top's gating checks at the slow corner (not yet run)
+
+Review of the changed architecture
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 11
+     - The compiler writes a tile-3 node and then the root entry that links
+       it. A reset between the two commits keeps the root entry, which
+       commits one cycle after acceptance, and drops the node write still in
+       flight, so lookups follow the new link to an old line.
+     - Serious
+     - No hardware fix, because a committed word cannot be recalled. The
+       configuration agent sends again every write accepted in the 40 cycles
+       before the reset, from its first part and in the original order,
+       before any dependent lookup.
+     - ``+test=reset_traffic``
+   * - 12
+     - A reset falls between the two parts of a tile word. Reset clears the
+       staging register, and the last part sent after it commits the word
+       with its first half zero.
+     - Serious
+     - Each staging register keeps a present bit per part. A last part
+       commits only when every earlier part is present, and reset and every
+       last part clear the present bits.
+     - ``+test=split_write``, ``+test=reset_traffic``
+   * - 13
+     - The tile's 13 µm band along 160 µm is 2,080 µm², smaller than the
+       2,200 µm² of cells it was meant to hold.
+     - Serious
+     - The pair channels and the band are budgeted separately, each at 54%,
+       and the outline follows from the synthesized cell area.
+     - ``runs/lpm_tile_place.rst``, ``scripts/check_floorplan.tcl``
+   * - 14
+     - The partitions' port budgets had no figures, and the hop hold
+       allowance counted the branch derate but not the skew between the
+       launching and capturing flops.
+     - Serious
+     - Per-port figures in the partition SDCs. The hop hold allowance counts
+       100 ps of skew, 45 ps of derate and the hold uncertainty.
+     - ``doc/constraints.rst``, ``constraints/lpm_tile_func.sdc``,
+       ``constraints/lpm_leaf_func.sdc``, the flat timing run across both
+       levels (not yet run), the top's clock-tree run (not yet run)
+   * - 15
+     - Keeping whichever stride comes nearer the 22,000-cell estimate could
+       pick stride 6, where leaf entries straddle macro words. An in-place
+       leaf update then takes two commits, and a lookup between them reads a
+       torn entry.
+     - Serious
+     - ``STRIDE`` is fixed at 7, and the cell figure is an estimate only.
+     - ``python3 model/selftest.py`` (format-size check at strides 6, 7 and 8)
