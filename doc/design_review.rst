@@ -130,7 +130,7 @@ Review of the changed architecture
        flight, so lookups follow the new link to an old line.
      - Serious
      - No hardware fix, because a committed word cannot be recalled. The
-       configuration agent sends again every write accepted in the 40 cycles
+       configuration software sends again every write accepted in the 40 cycles
        before the reset, from its first part and in the original order,
        before any dependent lookup.
      - ``+test=reset_traffic``

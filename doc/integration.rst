@@ -78,7 +78,7 @@ logic is in reset, and keeps its tables. A result can still appear in the
 first cycles after ``rst_n`` falls, as the interface specification states in
 edges.
 
-The configuration agent must follow these rules:
+The configuration software must follow these rules:
 
 1. Send the parts of one word together. Writes to different targets may be
    interleaved.

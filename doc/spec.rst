@@ -199,9 +199,9 @@ stages are counted in edges from the edge that accepts a request (edge 0).
      - Result input register, result RAM, line register with macro mux, word
        select and ``res_*`` register
 
-The latency is 36 cycles against the specification's limit of 40, whatever the
-traffic, the formats met or the idle time before. The 4 spare cycles are held
-for the leaf and the top in case placed timing needs them.
+The latency is fixed, whatever the traffic, the formats met or the idle time
+before. The 4 cycles spare against the limit (see `Latency`_) are held for the
+leaf and the top in case placed timing needs them.
 
 A tile has two decode stages because the bitmap decode does not fit one cycle.
 After the line register it needs the longest internal match, a masked popcount
@@ -237,7 +237,7 @@ Reset drops every packet in flight and clears every valid bit, staging
 register, present bit and wake record. The tables keep their contents. Note
 that a link can commit while the earlier write it points to is dropped,
 because the link's table may commit at a shallower depth. The configuration
-agent must therefore assume that a reset lost any write accepted in the 40
+software must therefore assume that a reset lost any write accepted in the 40
 cycles before it, and send those writes again, from their first part and in
 their original order, before it sends lookups that depend on them.
 
@@ -408,7 +408,8 @@ the macros. A pair holds one column of both banks, so the bank mux sits in the
 pair's channel. The line register and decoders fill the band between the
 macro row and the spine-facing edge. The channels and the band are budgeted
 separately (see `Utilization`_), and the exact outline follows from the
-synthesized cell area at 54%. The leaf has the same arrangement and size.
+synthesized cell area at 54%. The leaf has the same arrangement, with its
+band sized from its own cell area.
 
 The ``in_*`` and ``out_*`` pins of a tile are on its spine-facing edge, at the
 end nearest the die's north-south centre line, so that the mirrored copies
@@ -464,8 +465,8 @@ is about 1,090 µm² of cells. The band holds the rest at 54%, so its height is
 
 for a synthesized cell area *A*. With the estimate of about 2,200 µm² for
 22,000 cells, the band is about 13 µm and the tile 84 + 13 ≈ 97 µm plus halos,
-about 100 µm. The leaf, estimated at 19,000 cells, needs a slightly shorter
-band and is given the tile's outline. When synthesis gives the real *A*, the
+about 100 µm. The leaf, estimated at 19,000 cells (about 1,900 µm²), needs a
+band of about 9 µm. When synthesis gives the real *A* of each partition, its
 band height and outline are set from this formula.
 
 Die and channels
