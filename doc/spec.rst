@@ -312,10 +312,12 @@ Clock gating
 ~~~~~~~~~~~~
 
 Ports are idle for much of the day, so the wake logic in the top stops the
-clock of every idle partition. It keeps a record of the packets accepted in the
-last 40 cycles. The gate of a partition passes every edge from one cycle before
-the first packet can reach the partition's input register to one cycle after
-the last packet has left its output register. An idle partition therefore
+clock of every idle partition. It keeps a shift record of accepted packets,
+as deep as the leaf's output register edge. The gate of a partition passes
+every edge from one cycle before the first packet can reach the partition's
+input register to one cycle after the last packet has left its output
+register. A packet leaves the output register on the edge after it was loaded
+there, when the register takes its empty slot. An idle partition therefore
 holds no valid bit, and the first lookup after idle keeps the fixed latency.
 
 For a packet accepted on edge *n*, the windows follow from the stage table.
@@ -330,23 +332,23 @@ For a packet accepted on edge *n*, the windows follow from the stage table.
    * - Tile 0
      - *n* + 4
      - *n* + 9
-     - *n* + 3 to *n* + 10
+     - *n* + 3 to *n* + 11
    * - Tile 1
      - *n* + 10
      - *n* + 15
-     - *n* + 9 to *n* + 16
+     - *n* + 9 to *n* + 17
    * - Tile 2
      - *n* + 16
      - *n* + 21
-     - *n* + 15 to *n* + 22
+     - *n* + 15 to *n* + 23
    * - Tile 3
      - *n* + 22
      - *n* + 27
-     - *n* + 21 to *n* + 28
+     - *n* + 21 to *n* + 29
    * - Leaf
      - *n* + 28
      - *n* + 32
-     - *n* + 27 to *n* + 33
+     - *n* + 27 to *n* + 34
 
 The result stage in the top is never gated. The gates are also forced on from
 the synchronizer's output, before the reset pipeline acts, until the reset has
