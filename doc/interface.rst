@@ -287,7 +287,7 @@ Writes commit at different depths of the pipeline, from 1 cycle after
 acceptance for the root table to 34 cycles for the result table. A reset can
 therefore lose any write accepted in the 40 cycles before it, while a later
 write that links to it has already committed. After every reset, the
-configuration agent must send again, from their first part and in their
+configuration software must send again, from their first part and in their
 original order, all writes accepted in the 40 cycles before ``rst_n`` fell,
 before it sends lookups that depend on them.
 
