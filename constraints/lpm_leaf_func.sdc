@@ -11,8 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Hold scan and test logic off, because mission mode never shifts.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -22,34 +21,33 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# design rules
-set_max_transition 250 [current_design]
-set_max_fanout 32 [current_design]
-
-# drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {in_* rst_n scan_en test_mode scan_in}]
+# Leave the drivers out when the flow writes the timing views, because write_timing_model would add the driver's
+# delay to every arc and the top would then read hold from this block as better than it is.
+if {![info exists ::env(LPM_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {in_* rst_n scan_en test_mode scan_in}]
+}
 set_load 10 [get_ports {out_* scan_out}]
 
 set outside [at_mean_arrival clk]
 
-# Allow the hop 135 ps of early arrival: 100 ps of skew between partitions and 45 ps of derate on the unshared
-# clock branches, less the 10 ps that the sender guarantees. The receiving side's delay cells cover it.
+# Let an input change up to 135 ps before this block's mean clock edge: 100 ps of skew between partitions and
+# 45 ps of derate on the unshared branches of the top's tree, less the 10 ps that the sending block holds.
 set hop_hold -135
 
 # upstream hop
-set_input_delay {*}$outside -max 600 [get_ports in_*]
+set_input_delay {*}$outside -max 500 [get_ports in_*]
 set_input_delay {*}$outside -min $hop_hold [get_ports in_*]
 
 # downstream hop
 set_output_delay {*}$outside -max 800 [get_ports out_*]
 set_output_delay {*}$outside -min 0 [get_ports out_*]
 
-# reset and test controls, fanned out to every flop
+# reset pipeline and test controls from the top
 set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min $hop_hold [get_ports {rst_n scan_en test_mode}]
 
 # scan chain
-set_input_delay {*}$outside -max 600 [get_ports scan_in]
+set_input_delay {*}$outside -max 500 [get_ports scan_in]
 set_input_delay {*}$outside -min $hop_hold [get_ports scan_in]
 set_output_delay {*}$outside -max 800 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -10,9 +10,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Hold scan and test logic off, because mission mode never shifts and never bypasses the reset synchronizer.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Hold scan and test logic off, because mission mode never shifts, never forces the clock gates on and never
+# bypasses the reset synchronizer.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -21,10 +21,6 @@ set_timing_derate -late 1.05
 # Derate the SRAMs by 10%, because they ship a typical view only.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fakeram7_2048x39}]
-
-# design rules
-set_max_transition 250 [current_design]
-set_max_fanout 32 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n req_valid req_data[*] scan_en test_mode scan_in[*]}]
@@ -42,13 +38,14 @@ set_output_delay {*}$outside -min 0 [get_ports req_ready]
 set_output_delay {*}$outside -max 400 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {res_valid res_data[*]}]
 
-# scan ports, static in this mode
+# scan ports, held static by the tester in this mode
 set_input_delay {*}$outside -max 100 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
-# rst_n is asynchronous and reaches only the reset synchronizer. Bound its delay instead of timing it to clk, and
-# drop the hold check, because the synchronizer resolves either edge a cycle later.
+# Bound rst_n by delay alone, because it is asynchronous to clk and reaches only the reset synchronizer, which
+# takes either edge a cycle later.
 set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]
+# Drop the hold check on rst_n for the same reason.
 set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,53 @@
+# lpm_tile scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
+# Hold every flop in shift, because this mode only loads and unloads the chains.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs by 10%, because they ship a typical view only.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# Leave the drivers out when the flow writes the timing views, because write_timing_model would add the driver's
+# delay to every arc and the top would then read hold from this block as better than it is.
+if {![info exists ::env(LPM_TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {in_* rst_n scan_en test_mode scan_in}]
+}
+set_load 10 [get_ports {out_* scan_out}]
+
+set outside [at_mean_arrival clk]
+
+# Let an input change up to 135 ps before this block's mean clock edge: 100 ps of skew between partitions and
+# 45 ps of derate on the unshared branches of the top's tree, less the 10 ps that the sending block holds.
+set hop_hold -135
+
+# upstream hop
+set_input_delay {*}$outside -max 500 [get_ports in_*]
+set_input_delay {*}$outside -min $hop_hold [get_ports in_*]
+
+# downstream hop
+set_output_delay {*}$outside -max 800 [get_ports out_*]
+set_output_delay {*}$outside -min 0 [get_ports out_*]
+
+# reset pipeline and test controls from the top
+set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -min $hop_hold [get_ports {rst_n scan_en test_mode}]
+
+# scan chain
+set_input_delay {*}$outside -max 5000 [get_ports scan_in]
+set_input_delay {*}$outside -min $hop_hold [get_ports scan_in]
+set_output_delay {*}$outside -max 5000 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
