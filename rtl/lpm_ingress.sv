@@ -5,9 +5,8 @@ module lpm_ingress
 (
   input  logic                     clk,
   input  logic                     rst_n,
-  input  logic                     rst_early_n,
   input  logic                     req_valid,
-  output logic                     req_ready,
+  input  logic                     req_ready,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [127:0]             req_data,
   // verilator lint_on UNUSEDSIGNAL
@@ -68,12 +67,6 @@ module lpm_ingress
       out_write <= write;
       out_data <= data;
     end
-  end
-
-  // Take req_ready from the early reset tap, one edge ahead of the rest of the design.
-  // A transfer on the edge at which it falls then lands in logic that the next edge clears.
-  always_ff @(posedge clk) begin
-    req_ready <= rst_early_n;
   end
 
 endmodule

@@ -7,8 +7,8 @@ module lpm_reset_ctrl (
   output logic rst_top_n
 );
 
-  // Tap rst_early_n for req_ready and the partitions, which register it once more themselves.
-  // The top's own flops take rst_top_n, so the whole design is cleared on the same edge.
+  // The partitions register rst_early_n once more themselves, so they are cleared on the same edge as
+  // the top's own flops, which take rst_top_n.
   always_ff @(posedge clk) begin
     rst_early_n <= rst_sync_n;
     rst_top_n <= rst_early_n;
