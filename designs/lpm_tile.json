@@ -62,7 +62,9 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/lpm_tile/setup.tcl",

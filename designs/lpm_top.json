@@ -59,7 +59,13 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/lpm_model.py",
-  "macros": [],
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_256x256",
+    "fakeram_256x128",
+    "lpm_tile",
+    "lpm_leaf"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/lpm_top/setup.tcl",

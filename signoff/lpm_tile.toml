@@ -1,0 +1,63 @@
+# Stage tile sign-off
+include = "signoff/lpm_tile.limits.toml"
+design = "designs/lpm_tile.json"
+
+[files]
+synth = "build/lpm_tile/1_synth.v"
+odb = "build/lpm_tile/6_final.odb"
+gds = "build/lpm_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_tile_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "scan flops are swapped in and the chain is stitched by location after placement"
+
+# Port budgets, derived in doc/constraints.rst
+[[timing.port]]
+name = ["in_*", "rst_n", "scan_en", "test_mode"]
+input_ns = [-0.135, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["out_*"]
+output_ns = [0.0, 0.8]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [-0.135, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.8]
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [-0.135, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 10
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,100 @@
+# Top-level sign-off
+include = "signoff/lpm_top.limits.toml"
+design = "designs/lpm_top.json"
+patience = 3
+
+[files]
+synth = "build/lpm_top/1_synth.v"
+odb = "build/lpm_top/6_final.odb"
+gds = "build/lpm_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_top_shift.sdc"]
+
+# memories
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# hardened partitions
+[[macro]]
+name = "lpm_tile"
+lef = "build/lpm_tile/lpm_tile.lef"
+gds = "build/lpm_tile/6_final.gds"
+lib = { slow = "build/lpm_tile/lpm_tile_slow.lib", typical = "build/lpm_tile/lpm_tile_typical.lib", fast = "build/lpm_tile/lpm_tile_fast.lib" }
+
+[[macro]]
+name = "lpm_leaf"
+lef = "build/lpm_leaf/lpm_leaf.lef"
+gds = "build/lpm_leaf/6_final.gds"
+lib = { slow = "build/lpm_leaf/lpm_leaf_slow.lib", typical = "build/lpm_leaf/lpm_leaf_typical.lib", fast = "build/lpm_leaf/lpm_leaf_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains are stitched by location after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "an outside pin, asynchronous to clk, that clears only the flops of lpm_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizer, and the tester changes rst_n only while clk is stopped"
+
+[timing]
+max_delay_ns = 0.8
+
+# Drivers and loads of the neighbours, as in doc/constraints.rst
+[[timing.port]]
+name = ["req_*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["func"]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.1]
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 4
+
+[power]
+workload = "test=workload"
