@@ -1,0 +1,397 @@
+// Burlap-LPM top-level testbench
+
+`timescale 1ns / 1ps
+
+module lpm_tb;
+
+  localparam int LATENCY = 36;
+  localparam int LATENCY_LIMIT = 40;
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 8192;
+  localparam int REPORT_LIMIT = 20;
+  localparam int STALL_LIMIT = 100;
+  localparam int DRAIN_CYCLES = 60;
+
+  localparam logic [7:0] RECORD_END = 8'h00;
+  localparam logic [7:0] RECORD_REQUEST = 8'h01;
+  localparam logic [7:0] RECORD_IDLE = 8'h02;
+  localparam logic [7:0] RECORD_RESET = 8'h03;
+  localparam logic [7:0] RECORD_LABEL = 8'h04;
+  localparam logic [7:0] RECORD_WINDOW = 8'h05;
+  localparam logic [7:0] RECORD_HEADER = 8'h7f;
+  localparam logic [63:0] CASE_MAGIC = 64'h4c50_4d5f_4341_5345;
+
+  typedef struct {
+    int number;
+    int accepted;
+    logic [63:0] expected;
+    bit measured;
+  } lookup_t;
+
+  logic clk;
+  logic rst_n;
+  logic req_valid;
+  logic req_ready;
+  logic [127:0] req_data;
+  logic res_valid;
+  logic [63:0] res_data;
+  logic scan_en;
+  logic test_mode;
+  logic [5:0] scan_in;
+  logic [5:0] scan_out;
+
+  lpm_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .req_data(req_data),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  logic [135:0] stimulus [STIMULUS_DEPTH];
+  logic [63:0] expect_words [EXPECT_DEPTH];
+
+  string test_name;
+  int seed;
+  real period_ns;
+
+  int edges;
+  int record;
+  int idle_left;
+  bit offer_taken;
+  bit finished;
+  int stall_cycles;
+  int cycle_limit;
+
+  int reset_count;
+  int first_reset;
+  int reset_edge;
+  int release_edge;
+  int reset_offset;
+  int reset_width;
+
+  lookup_t pending [$];
+  int lookups_accepted;
+  int lookups_expected;
+  int delivered_expected;
+  int results_seen;
+  int lookups_dropped;
+  int writes_accepted;
+  int others_accepted;
+  int errors;
+  int latency_min;
+  int latency_max;
+
+  bit window_open;
+  int window_results;
+  int window_first;
+  int window_last;
+  realtime steady_start;
+  realtime steady_end;
+
+  // Clock
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    fork
+      begin
+        #(period_ns * 2.0e6);
+        fail_now("watchdog: the run did not finish within two million cycles");
+      end
+    join_none
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) edges <= edges + 1;
+
+  task automatic report(string text);
+    errors++;
+    if (errors <= REPORT_LIMIT) $display("[%0d] MISMATCH %s", edges, text);
+  endtask
+
+  task automatic fail_now(string text);
+    $display("[%0d] %s", edges, text);
+    $display("%0d errors", errors + 1);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Load one run's case files
+  task automatic load_case();
+    string stem;
+    string stimulus_file;
+    string expect_file;
+
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    stem = test_name;
+    if ($value$plusargs("seed=%d", seed)) stem = $sformatf("%s_seed%0d", test_name, seed);
+    stimulus_file = $sformatf("tests/cases/%s_stim.hex", stem);
+    expect_file = $sformatf("tests/cases/%s_expect.hex", stem);
+
+    foreach (stimulus[index]) stimulus[index] = '0;
+    foreach (expect_words[index]) expect_words[index] = '0;
+    $readmemh(stimulus_file, stimulus);
+    $readmemh(expect_file, expect_words);
+
+    if (stimulus[0][135:128] != RECORD_HEADER || stimulus[0][127:64] != CASE_MAGIC)
+      fail_now($sformatf("%s is missing or has no case header", stimulus_file));
+    lookups_expected = int'(stimulus[0][63:32]);
+    cycle_limit = int'(stimulus[0][31:0]);
+    if (expect_words[0][63:32] != 32'(lookups_expected))
+      fail_now($sformatf("%s does not belong to %s", expect_file, stimulus_file));
+    delivered_expected = int'(expect_words[0][31:0]);
+    $display("[%0d] run %s: %0d lookups, %0d results expected, period %0.3f ns",
+             edges, stem, lookups_expected, delivered_expected, period_ns);
+  endtask
+
+  // Check the outputs after the latest edge
+  task automatic check_outputs();
+    lookup_t head;
+    int latency;
+    bit ready_expected;
+
+    if (reset_count == 0 || edges < first_reset + 1) return;
+
+    ready_expected = !(edges >= reset_edge + 1 && edges <= release_edge + 2);
+    if (req_ready !== ready_expected)
+      report($sformatf("req_ready is %b, expected %b (reset edge %0d, release edge %0d)",
+                       req_ready, ready_expected, reset_edge, release_edge));
+
+    if (edges < first_reset + 2) return;
+
+    if (res_valid === 1'b1) begin
+      if (pending.size() == 0) begin
+        report($sformatf("result %016h with no lookup pending", res_data));
+      end else begin
+        head = pending.pop_front();
+        latency = edges - head.accepted;
+        results_seen++;
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        if (latency != LATENCY)
+          report($sformatf("lookup %0d: latency %0d cycles, expected %0d", head.number, latency, LATENCY));
+        if (res_data !== head.expected)
+          report($sformatf("lookup %0d: result %016h, expected %016h", head.number, res_data, head.expected));
+        if (head.measured) begin
+          if (window_results == 0) window_first = edges;
+          window_last = edges;
+          window_results++;
+        end
+      end
+    end else if (res_valid !== 1'b0) begin
+      report($sformatf("res_valid is %b", res_valid));
+    end
+
+    while (pending.size() > 0 && edges >= pending[0].accepted + LATENCY_LIMIT) begin
+      head = pending.pop_front();
+      report($sformatf("lookup %0d accepted on edge %0d: no result within %0d cycles",
+                       head.number, head.accepted, LATENCY_LIMIT));
+    end
+  endtask
+
+  // Forget lookups that the reset drops
+  task automatic drop_lookups();
+    lookups_dropped += pending.size();
+    if (pending.size() > 0)
+      $display("[%0d] reset drops %0d lookups in flight", edges, pending.size());
+    pending.delete();
+  endtask
+
+  // Start a reset pulse inside the next clock cycle
+  task automatic start_reset(logic [127:0] payload);
+    int late;
+
+    reset_offset = int'(payload[15:0]);
+    reset_width = int'(payload[47:16]);
+    reset_edge = edges + 1;
+    late = reset_offset + reset_width - 50;
+    release_edge = late < 0 ? reset_edge : reset_edge + late / 100 + 1;
+    if (reset_count == 0) first_reset = reset_edge;
+    reset_count++;
+    $display("[%0d] reset %0d: rst_n low for %0.2f cycles, reset edge %0d, release edge %0d",
+             edges, reset_count, reset_width / 100.0, reset_edge, release_edge);
+    fork
+      begin
+        #(period_ns * reset_offset / 100.0);
+        rst_n = 1'b0;
+        #(period_ns * reset_width / 100.0);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  // Note a transfer on the coming edge
+  task automatic take_transfer();
+    lookup_t entry;
+
+    case (req_data[127:125])
+      3'd1: begin
+        entry.number = lookups_accepted;
+        entry.accepted = edges + 1;
+        entry.expected = expect_words[1 + lookups_accepted];
+        entry.measured = window_open;
+        if (window_open && steady_start == 0.0)
+          steady_start = $realtime + LATENCY * period_ns;
+        if (window_open) steady_end = $realtime;
+        pending.push_back(entry);
+        lookups_accepted++;
+      end
+      3'd2: writes_accepted++;
+      default: others_accepted++;
+    endcase
+  endtask
+
+  // Drive the request port for the coming edge
+  task automatic drive_next();
+    logic [135:0] item;
+    bit driving;
+
+    if (offer_taken) begin
+      record++;
+      offer_taken = 1'b0;
+    end
+
+    if (idle_left > 0) begin
+      idle_left--;
+      req_valid = 1'b0;
+      return;
+    end
+
+    driving = 1'b0;
+    while (!driving && !finished) begin
+      if (record >= STIMULUS_DEPTH) fail_now("stimulus runs past the end of its memory");
+      item = stimulus[record];
+      case (item[135:128])
+        RECORD_REQUEST: begin
+          req_valid = 1'b1;
+          req_data = item[127:0];
+          driving = 1'b1;
+        end
+        RECORD_IDLE: begin
+          req_valid = 1'b0;
+          idle_left = int'(item[31:0]) - 1;
+          record++;
+          driving = 1'b1;
+        end
+        RECORD_RESET: begin
+          start_reset(item[127:0]);
+          record++;
+        end
+        RECORD_LABEL: begin
+          $display("[%0d] %0s: %0d lookups, %0d results so far", edges, item[127:0], lookups_accepted, results_seen);
+          record++;
+        end
+        RECORD_WINDOW: begin
+          window_open = item[0];
+          record++;
+        end
+        RECORD_HEADER: record++;
+        RECORD_END: begin
+          req_valid = 1'b0;
+          finished = 1'b1;
+        end
+        default: fail_now($sformatf("record %0d has unknown kind %02h", record, item[135:128]));
+      endcase
+    end
+
+    if (req_valid && req_ready === 1'b1) begin
+      offer_taken = 1'b1;
+      stall_cycles = 0;
+      take_transfer();
+    end else if (req_valid) begin
+      stall_cycles++;
+      if (stall_cycles > STALL_LIMIT) fail_now($sformatf("req_ready low for %0d cycles", stall_cycles));
+    end
+  endtask
+
+  // Sum up the run
+  task automatic finish_run();
+    $display("[%0d] %0d lookups, %0d writes, %0d other packets accepted", edges, lookups_accepted,
+             writes_accepted, others_accepted);
+    $display("[%0d] %0d results checked, %0d lookups dropped by reset, latency %0d to %0d cycles",
+             edges, results_seen, lookups_dropped, latency_min, latency_max);
+    if (lookups_accepted != lookups_expected)
+      report($sformatf("%0d lookups accepted, the case has %0d", lookups_accepted, lookups_expected));
+    if (results_seen != delivered_expected)
+      report($sformatf("%0d results seen, the reset timing gives %0d", results_seen, delivered_expected));
+    if (results_seen > 0) $display("FIGURE latency_cycles %0d", latency_max);
+    if (window_results > 0) begin
+      $display("FIGURE lookups_per_cycle %0.2f", real'(window_results) / real'(window_last - window_first + 1));
+      $display("FIGURE steady_start_ns %0.1f", steady_start);
+      $display("FIGURE steady_end_ns %0.1f", steady_end);
+    end
+    $display("FIGURE cycles %0d", edges);
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Run the case
+  initial begin
+    edges = 0;
+    record = 0;
+    idle_left = 0;
+    offer_taken = 1'b0;
+    finished = 1'b0;
+    stall_cycles = 0;
+    reset_count = 0;
+    first_reset = 0;
+    reset_edge = 0;
+    release_edge = 0;
+    lookups_accepted = 0;
+    results_seen = 0;
+    lookups_dropped = 0;
+    writes_accepted = 0;
+    others_accepted = 0;
+    errors = 0;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    window_open = 1'b0;
+    window_results = 0;
+    window_first = 0;
+    window_last = 0;
+    steady_start = 0.0;
+    steady_end = 0.0;
+
+    rst_n = 1'b1;
+    req_valid = 1'b0;
+    req_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    load_case();
+
+    while (!finished) begin
+      @(negedge clk);
+      check_outputs();
+      if (reset_count > 0 && edges == reset_edge + 1) drop_lookups();
+      drive_next();
+      if (edges > cycle_limit) fail_now($sformatf("watchdog: still running after %0d cycles", edges));
+    end
+
+    $display("[%0d] stimulus done, draining", edges);
+    while (pending.size() > 0) begin
+      @(negedge clk);
+      check_outputs();
+    end
+    repeat (DRAIN_CYCLES) begin
+      @(negedge clk);
+      check_outputs();
+    end
+    finish_run();
+  end
+
+endmodule
