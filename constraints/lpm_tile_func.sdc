@@ -30,24 +30,28 @@ set_load 10 [get_ports {out_* scan_out}]
 
 set outside [at_mean_arrival clk]
 
-# Let an input change up to 135 ps before this block's mean clock edge: 100 ps of skew between partitions and
-# 45 ps of derate on the unshared branches of the top's tree, less the 10 ps that the sending block holds.
-set hop_hold -135
+# Let an input change up to 115 ps before this block's mean clock edge: 100 ps of skew between partitions and
+# 45 ps of derate on the unshared branches of the top's tree, less the 30 ps that the sending block holds its
+# outputs. Delay cells in front of the input flops cover it.
+set hop_hold -115
+
+# Make every output hold for 30 ps after the mean clock edge, counting the 10 ps hold uncertainty.
+set hop_launch -20
 
 # upstream hop
-set_input_delay {*}$outside -max 500 [get_ports in_*]
+set_input_delay {*}$outside -max 550 [get_ports in_*]
 set_input_delay {*}$outside -min $hop_hold [get_ports in_*]
 
 # downstream hop
-set_output_delay {*}$outside -max 800 [get_ports out_*]
-set_output_delay {*}$outside -min 0 [get_ports out_*]
+set_output_delay {*}$outside -max 780 [get_ports out_*]
+set_output_delay {*}$outside -min $hop_launch [get_ports out_*]
 
 # reset pipeline and test controls from the top
-set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$outside -max 550 [get_ports {rst_n scan_en test_mode}]
 set_input_delay {*}$outside -min $hop_hold [get_ports {rst_n scan_en test_mode}]
 
 # scan chain
-set_input_delay {*}$outside -max 500 [get_ports scan_in]
+set_input_delay {*}$outside -max 550 [get_ports scan_in]
 set_input_delay {*}$outside -min $hop_hold [get_ports scan_in]
-set_output_delay {*}$outside -max 800 [get_ports scan_out]
-set_output_delay {*}$outside -min 0 [get_ports scan_out]
+set_output_delay {*}$outside -max 780 [get_ports scan_out]
+set_output_delay {*}$outside -min $hop_launch [get_ports scan_out]

@@ -27,36 +27,36 @@ reason = "scan flops are swapped in and the chain is stitched by location after 
 # Port budgets, derived in doc/constraints.rst
 [[timing.port]]
 name = ["in_*", "rst_n", "scan_en", "test_mode"]
-input_ns = [-0.135, 0.5]
+input_ns = [-0.115, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["out_*"]
-output_ns = [0.0, 0.8]
+output_ns = [-0.02, 0.78]
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.135, 0.5]
+input_ns = [-0.115, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.8]
+output_ns = [-0.02, 0.78]
 load_ff = 10
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [-0.135, 5.0]
+input_ns = [-0.115, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [0.0, 5.0]
+output_ns = [-0.02, 5.0]
 load_ff = 10
 
 [power]
