@@ -1,0 +1,104 @@
+# Burlap-LPM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 8
+BUILD ?= build
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+CLOCK_PS ?= 1000
+FLOW_HOME ?= /opt/orfs/flow
+
+export FLOW_HOME
+export TMPDIR := /tmp
+
+KIT := $(BUILD)/kit
+TOOLS := yosys=$(shell $(YOSYS) -V 2>/dev/null) openroad=$(shell $(OPENROAD) -version 2>/dev/null)
+RUN := flow/lib/run_stage.sh
+STAMP := flow/lib/stamp.sh
+FLOW_LIB := flow/lib/common.tcl
+
+.PHONY: all tile leaf ci ci-tile-gpl clean FORCE
+FORCE:
+
+all: tile leaf
+
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
+
+# Liberty copies
+$(KIT)/stamp: flow/lib/kit.sh
+	rm -rf $(KIT)/lib
+	flow/lib/kit.sh $(KIT)/lib
+	touch $@
+
+# synth_rules LEVEL SHORT BLACKBOXES
+# Synthesis of one level, redone when its RTL, script or settings change.
+define synth_rules
+$(1)_FILES ?= $$(shell $(PYTHON) flow/lib/design_files.py designs/$(1).json files)
+
+$(BUILD)/$(1)/stamps/synth: $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl $(KIT)/stamp FORCE
+	@$(STAMP) $$@ "$(TOOLS)" clock=$(CLOCK_PS) blackboxes="$(3)" -- $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
+	@LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) KIT_LIB=$(KIT)/lib CLOCK_PS=$(CLOCK_PS) \
+	  FILES="$$($(1)_FILES)" BLACKBOXES="$(3)" \
+	  $(RUN) $(1) synth $(BUILD)/$(1)/logs/1_synth.log $(YOSYS) -c flow/synth/synth.tcl
+
+.PHONY: $(2)-synth
+$(2)-synth: $(BUILD)/$(1)/1_synth.v
+endef
+
+# stage_rules LEVEL STAGE SCRIPT INPUT OUTPUT EXTRA_INPUTS
+# One OpenROAD stage: it reads INPUT and writes OUTPUT, and is redone when the
+# content of INPUT, the scripts, the constraints or the settings change.
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) FORCE
+	@$(STAMP) $$@ "$(TOOLS)" threads=$(THREADS) sdc=$$($(1)_SDC) -- $(BUILD)/$(1)/$(4) \
+	  $(FLOW_LIB) flow/lib/$(3).tcl flow/$(1)/setup.tcl $$($(1)_SDC) $(6)
+
+$(BUILD)/$(1)/$(5): $(BUILD)/$(1)/stamps/$(2)
+	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LIB=$(KIT)/lib THREADS=$(THREADS) SDC="$$($(1)_SDC)" \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(4) STAGE_OUTPUT=$(BUILD)/$(1)/$(5) \
+	  $(RUN) $(1) $(2) $(BUILD)/$(1)/logs/$(2).log $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(3).tcl
+endef
+
+# block_rules LEVEL SHORT
+# Floorplan to placement and the early abstract of a hardened partition.
+define block_rules
+$(1)_SDC ?= constraints/$(1)_func.sdc
+
+$(call stage_rules,$(1),floorplan,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl flow/$(1)/floorplan.tcl)
+$(call stage_rules,$(1),pdn,pdn,2_floorplan.odb,3_pdn.odb,)
+$(call stage_rules,$(1),gpl,global_place,3_pdn.odb,4_1_gpl.odb,flow/lib/checks.tcl)
+$(call stage_rules,$(1),place,place,4_1_gpl.odb,4_place.odb,flow/lib/image.tcl)
+$(call stage_rules,$(1),abstract,abstract,4_place.odb,abstract/$(1).lef,)
+
+.PHONY: $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-abstract
+$(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(2)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(2)-gpl: $(BUILD)/$(1)/4_1_gpl.odb
+$(2)-place: $(BUILD)/$(1)/4_place.odb
+$(2)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
+endef
+
+$(eval $(call synth_rules,lpm_tile,tile,))
+$(eval $(call synth_rules,lpm_leaf,leaf,))
+$(eval $(call block_rules,lpm_tile,tile))
+$(eval $(call block_rules,lpm_leaf,leaf))
+
+tile: tile-place tile-abstract
+leaf: leaf-place leaf-abstract
+
+# CI gate: the tile through global placement with its checks
+ci-tile-gpl: tile-gpl
+
+# top level
+-include flow/lpm_top/rules.mk
