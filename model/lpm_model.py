@@ -9,7 +9,8 @@ in this order of preference:
   carries at most one result, so it spans 7, 14, 21 or 28 bits and never
   goes past the leaf.
 * key list, when the node's results and children make at most 20 entries.
-* dense, when at least half of the node's 128 chunks have a child.
+* dense, when at least half of the chunks from its first child to its last
+  have a child.
 * bitmap otherwise.
 
 A tile named in ``formats`` takes the given format for every node there, and
@@ -22,6 +23,7 @@ uses, so other nodes can fill the holes of a sparse dense block. With a
 nonzero seed the allocators start at random points and wrap round the end of
 their memory, node order is shuffled, and leaf pointers carry a random bit 8
 (which the leaf ignores).
+
 The line layouts are those of stride 7. ``format_sizes`` evaluates the format
 sizes at any stride.
 """
@@ -268,34 +270,34 @@ class Node:
 
 
 class Allocator:
-    def __init__(self, name, size, start):
+    def __init__(self, name, size, origin):
         self.name = name
         self.size = size
-        self.next = start % size
+        self.origin = origin % size
         self.free = [True] * size
+        self.filled = 0
         self.used = 0
 
     def fit(self, offsets):
-        # Place a pattern of offsets from one base, so a sparse dense node leaves its holes to other nodes.
+        # Search from the origin every time, so that the patterns of sparse dense nodes interleave.
         if self.used + len(offsets) > self.size:
             raise ValueError(f"{self.name} overflows: {self.used} of {self.size} in use, {len(offsets)} more needed")
-        for step in range(self.size):
-            start = (self.next + step) % self.size
+        while not self.free[(self.origin + self.filled) % self.size]:
+            self.filled += 1
+        for step in range(self.filled, self.size):
+            start = (self.origin + step) % self.size
             if all(self.free[(start + offset) % self.size] for offset in offsets):
                 for offset in offsets:
                     self.free[(start + offset) % self.size] = False
                 self.used += len(offsets)
-                self.next = (start + offsets[-1] + 1) % self.size
                 return start
         raise ValueError(f"{self.name} has no room for a block of {len(offsets)} in a span of {offsets[-1] + 1}")
 
-    def take(self, count):
-        return self.fit(range(count))
-
 
 class Block:
-    def __init__(self, offsets):
+    def __init__(self, offsets, routes=None):
         self.offsets = list(offsets)
+        self.routes = routes
         self.start = None
 
 
@@ -330,6 +332,7 @@ class Compiler:
         self.plans = {}
         self.line_blocks = [[] for _ in range(TILES + 1)]
         self.result_blocks = []
+        self.root_results = []
 
     def node(self, tile, path):
         return self.nodes[tile].setdefault(path, Node())
@@ -394,7 +397,8 @@ class Compiler:
             return "skip"
         if node.entries() <= KEYLIST_ENTRIES:
             return "keylist"
-        if 2 * len(node.children) >= CHUNKS:
+        children = sorted(node.children)
+        if children and 2 * len(children) >= children[-1] - children[0] + 1:
             return "dense"
         return "bitmap"
 
@@ -409,8 +413,7 @@ class Compiler:
 
     def result_block(self, routes):
         # Routes are given by offset, so a dense node can leave holes in its block.
-        block = Block(sorted(routes))
-        block.routes = routes
+        block = Block(sorted(routes), routes)
         self.result_blocks.append(block)
         return block
 
@@ -420,7 +423,6 @@ class Compiler:
             self.random.shuffle(root_paths)
         for path in root_paths:
             self.reach(0, path, self.line_block(0, [0]))
-        self.root_results = []
         for (value, length), route in sorted(self.routes.items(), key=lambda item: item[0][1]):
             if length <= ROOT_BITS:
                 self.root_results.append((value, length, self.result_block({0: route})))

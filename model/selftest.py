@@ -66,14 +66,19 @@ def anchor_pools(rng, roots, fanouts, caps):
     for depth, cap in zip(LEVELS[:-1], caps):
         below = []
         for key in pools[depth]:
-            chunks = {bits(key, 64 - depth - 7, 7)}
+            shift = 64 - depth - 7
+            chunks = {bits(key, shift, 7)}
             below.append(key)
-            for _ in range(rng.choice(fanouts) - 1):
+            # Number a third of the subnets in order, as an address plan would.
+            in_order = rng.random() < 0.3
+            for number in range(1, rng.choice(fanouts)):
                 if len(below) >= cap:
                     break
                 child = with_low_bits(rng, key, depth)
-                if bits(child, 64 - depth - 7, 7) not in chunks:
-                    chunks.add(bits(child, 64 - depth - 7, 7))
+                if in_order:
+                    child ^= (bits(child, shift, 7) ^ ((bits(key, shift, 7) + number) % 128)) << shift
+                if bits(child, shift, 7) not in chunks:
+                    chunks.add(bits(child, shift, 7))
                     below.append(child)
             if len(below) >= cap:
                 break
@@ -397,13 +402,15 @@ def run_write_stream():
     check("update stream is ordered and its parts are consecutive", not stream_order_errors(update),
           str(stream_order_errors(update)))
 
-    # Change one result, so that exactly one result line differs.
+    # Change the result of one root route, which has exactly one result index.
     changed = list(new_prefixes)
-    changed[0] = changed[0]._replace(result=changed[0].result ^ 1)
+    number = next(number for number, prefix in enumerate(changed) if prefix.length <= model.ROOT_BITS)
+    changed[number] = changed[number]._replace(result=changed[number].result ^ 1)
     small = write_packets(compile_tables(changed, seed=4), new)
+    words = {(bits(packet, 78, 3), bits(packet, 66, 12)) for packet in small}
     check("an unchanged image needs no packets", not write_packets(new, new))
     check("one changed result gives the four parts of one result word",
-          len(small) == 4 and all(bits(packet, 78, 3) == model.TARGET_RESULT for packet in small), f"{len(small)} packets")
+          len(small) == 4 and len(words) == 1 and words.pop()[0] == model.TARGET_RESULT, f"{len(small)} packets")
     check("updated engine agrees with linear scan", not mismatches(engine.tables, new_prefixes, test_keys(rng, new_prefixes, pools, 600)))
 
 
