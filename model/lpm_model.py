@@ -22,7 +22,8 @@ A dense node needs only the slots at base + chunk for the chunks that it
 uses, so other nodes can fill the holes of a sparse dense block. With a
 nonzero seed the allocators start at random points and wrap round the end of
 their memory, node order is shuffled, and leaf pointers carry a random bit 8
-(which the leaf ignores).
+(which the leaf ignores). A memory that cannot hold the set, or a leaf line
+that would need more than 16 entries, raises ValueError naming it.
 
 The line layouts are those of stride 7. ``format_sizes`` evaluates the format
 sizes at any stride.
