@@ -15,33 +15,52 @@ module lpm_tile_decode_bitmap (
 
   logic [6:0]   match;
   logic [6:0]   longer;
-  logic [127:0] internal_counted;
+  logic [6:0]   longest;
+  logic [6:0]   short_counted;
   logic [127:0] external_counted;
 
   // Find the internal prefix of every length that the chunk meets
   always_comb begin
     for (int level = 0; level < 7; level++)
       match[level] = enable & internal[(1 << level) - 1 + (int'(chunk) >> (7 - level))];
-    for (int level = 0; level < 7; level++)
+    for (int level = 0; level < 7; level++) begin
       longer[level] = |(match >> (level + 1));
-  end
-
-  // Keep the levels below the longest match and its bits below the chunk
-  always_comb begin
-    internal_counted[127] = 1'b0;
-    for (int level = 0; level < 7; level++)
-      for (int value = 0; value < (1 << level); value++)
-        internal_counted[(1 << level) - 1 + value] = internal[(1 << level) - 1 + value] & (longer[level] | (match[level] & internal_below[(1 << level) - 1 + value]));
-    external_counted = external & external_below & {128{enable}};
-  end
-
-  // Count each group of the masked bitmaps
-  always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      internal_count[group] = '0;
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        internal_count[group] = internal_count[group] + 4'(internal_counted[8 * group + bit_index]);
+      longest[level] = match[level] & ~longer[level];
     end
+  end
+
+  // Count lengths 0 to 2 bit by bit
+  always_comb begin
+    for (int level = 0; level < 3; level++)
+      for (int value = 0; value < (1 << level); value++)
+        short_counted[(1 << level) - 1 + value] = internal[(1 << level) - 1 + value] & (longer[level] | (longest[level] & internal_below[(1 << level) - 1 + value]));
+    internal_count[0] = '0;
+    for (int position = 0; position < 7; position++)
+      internal_count[0] = internal_count[0] + 4'(short_counted[position]);
+  end
+
+  // Count every byte of lengths 3 to 6 whole and below the chunk, then pick
+  // by the longest match. Both counts start from the line register, so that
+  // the match search does not lie ahead of the adders.
+  always_comb begin
+    for (int level = 3; level < 7; level++) begin
+      for (int offset = 0; offset < (1 << (level - 3)); offset++) begin
+        logic [3:0] whole;
+        logic [3:0] below;
+        whole = '0;
+        below = '0;
+        for (int bit_index = 0; bit_index < 8; bit_index++) begin
+          whole = whole + 4'(internal[(1 << level) - 1 + 8 * offset + bit_index]);
+          below = below + 4'(internal[(1 << level) - 1 + 8 * offset + bit_index] & internal_below[(1 << level) - 1 + 8 * offset + bit_index]);
+        end
+        internal_count[(1 << (level - 3)) + offset] = ({4{longer[level]}} & whole) | ({4{longest[level]}} & below);
+      end
+    end
+  end
+
+  // Count each group of the masked external bitmap
+  always_comb begin
+    external_counted = external & external_below & {128{enable}};
     for (int group = 0; group < 8; group++) begin
       external_count[group] = '0;
       for (int bit_index = 0; bit_index < 16; bit_index++)

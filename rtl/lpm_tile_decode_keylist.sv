@@ -9,11 +9,13 @@ module lpm_tile_decode_keylist (
   output logic [8:0]        child
 );
 
-  logic [19:0] match;
-  logic [19:0] result_match;
-  logic [19:0] child_match;
-  logic [19:0] result_first;
-  logic [19:0] child_first;
+  logic [19:0]      match;
+  logic [19:0]      result_match;
+  logic [19:0]      child_match;
+  logic [3:0]       column_result_hit;
+  logic [3:0]       column_child_hit;
+  logic [3:0][12:0] column_result;
+  logic [3:0][8:0]  column_child;
 
   // Compare the top bits of every entry
   always_comb begin
@@ -27,31 +29,34 @@ module lpm_tile_decode_keylist (
     end
   end
 
-  // Pick the first result entry and the first child entry on their own
+  // Pick the first result entry and the first child entry on their own,
+  // within each column of five entries and then across the four columns
   always_comb begin
-    logic result_seen;
-    logic child_seen;
-    result_seen = 1'b0;
-    child_seen = 1'b0;
-    for (int index = 0; index < 20; index++) begin
-      result_first[index] = result_match[index] & ~result_seen;
-      child_first[index] = child_match[index] & ~child_seen;
-      result_seen = result_seen | result_match[index];
-      child_seen = child_seen | child_match[index];
+    for (int column = 0; column < 4; column++) begin
+      column_result_hit[column] = 1'b0;
+      column_child_hit[column] = 1'b0;
+      column_result[column] = '0;
+      column_child[column] = '0;
+      for (int slot = 0; slot < 5; slot++) begin
+        column_result[column] = column_result[column] | ({13{result_match[5 * column + slot] & ~column_result_hit[column]}} & entry[5 * column + slot][23:11]);
+        column_child[column] = column_child[column] | ({9{child_match[5 * column + slot] & ~column_child_hit[column]}} & entry[5 * column + slot][19:11]);
+        column_result_hit[column] = column_result_hit[column] | result_match[5 * column + slot];
+        column_child_hit[column] = column_child_hit[column] | child_match[5 * column + slot];
+      end
     end
   end
 
-  // Select the pointers of the picked entries
   always_comb begin
+    result_hit = 1'b0;
+    child_hit = 1'b0;
     result = '0;
     child = '0;
-    for (int index = 0; index < 20; index++) begin
-      result = result | ({13{result_first[index]}} & entry[index][23:11]);
-      child = child | ({9{child_first[index]}} & entry[index][19:11]);
+    for (int column = 0; column < 4; column++) begin
+      result = result | ({13{column_result_hit[column] & ~result_hit}} & column_result[column]);
+      child = child | ({9{column_child_hit[column] & ~child_hit}} & column_child[column]);
+      result_hit = result_hit | column_result_hit[column];
+      child_hit = child_hit | column_child_hit[column];
     end
   end
-
-  assign result_hit = |result_match;
-  assign child_hit = |child_match;
 
 endmodule
