@@ -24,7 +24,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 # Leave the drivers out when the flow writes the timing views, because write_timing_model would add the driver's
 # delay to every arc and the top would then read hold from this block as better than it is.
 if {![info exists ::env(LPM_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {in_* rst_n scan_en test_mode scan_in}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk in_* rst_n scan_en test_mode scan_in}]
 }
 set_load 10 [get_ports {out_* scan_out}]
 
