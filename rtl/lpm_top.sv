@@ -60,20 +60,18 @@ module lpm_top
   lpm_reset_ctrl u_reset_ctrl (
     .clk(clk),
     .rst_sync_n(rst_sync_n),
+    .test_mode(test_mode),
     .rst_early_n(rst_early_n),
-    .rst_top_n(rst_top_n)
+    .rst_top_n(rst_top_n),
+    .ready(req_ready)
   );
-
-  // Drive req_ready from the top's reset flop, because a ready flop of its own would equal it and be merged.
-  // It falls on the edge before the first clear, and a transfer taken on that edge is cleared with the rest.
-  assign req_ready = rst_top_n;
 
   // take requests
   lpm_ingress u_ingress (
     .clk(clk),
     .rst_n(rst_top_n),
     .req_valid(req_valid),
-    .req_ready(rst_top_n),
+    .req_ready(req_ready),
     .req_data(req_data),
     .out_valid(ingress_valid),
     .out_write(ingress_write),
