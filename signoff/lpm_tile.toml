@@ -26,6 +26,10 @@ reason = "scan flops are swapped in and the chain is stitched by location after 
 
 # Port budgets, derived in doc/constraints.rst
 [[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
 name = ["in_*", "rst_n", "scan_en", "test_mode"]
 input_ns = [-0.115, 0.55]
 driver = "BUFx4_ASAP7_75t_R"

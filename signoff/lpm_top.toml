@@ -29,15 +29,15 @@ name = "fakeram_256x128"
 # hardened partitions
 [[macro]]
 name = "lpm_tile"
-lef = "build/lpm_tile/lpm_tile.lef"
+lef = "build/lpm_tile/abstract/lpm_tile.lef"
 gds = "build/lpm_tile/6_final.gds"
-lib = { slow = "build/lpm_tile/lpm_tile_slow.lib", typical = "build/lpm_tile/lpm_tile_typical.lib", fast = "build/lpm_tile/lpm_tile_fast.lib" }
+lib = { slow = "build/lpm_tile/abstract/lpm_tile_slow.lib", typical = "build/lpm_tile/abstract/lpm_tile_typical.lib", fast = "build/lpm_tile/abstract/lpm_tile_fast.lib" }
 
 [[macro]]
 name = "lpm_leaf"
-lef = "build/lpm_leaf/lpm_leaf.lef"
+lef = "build/lpm_leaf/abstract/lpm_leaf.lef"
 gds = "build/lpm_leaf/6_final.gds"
-lib = { slow = "build/lpm_leaf/lpm_leaf_slow.lib", typical = "build/lpm_leaf/lpm_leaf_typical.lib", fast = "build/lpm_leaf/lpm_leaf_fast.lib" }
+lib = { slow = "build/lpm_leaf/abstract/lpm_leaf_slow.lib", typical = "build/lpm_leaf/abstract/lpm_leaf_typical.lib", fast = "build/lpm_leaf/abstract/lpm_leaf_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -60,7 +60,11 @@ reason = "test_mode bypasses the synchronizer, and the tester changes rst_n only
 [timing]
 max_delay_ns = 0.8
 
-# Drivers and loads of the neighbours, as in doc/constraints.rst
+# Drivers, loads and shift-mode budgets of the neighbours, as in doc/constraints.rst
+[[timing.port]]
+name = ["clk", "rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]
 name = ["req_*"]
 modes = ["func"]
@@ -70,6 +74,20 @@ load_ff = 4
 [[timing.port]]
 name = ["res_*"]
 modes = ["func"]
+load_ff = 4
+
+[[timing.port]]
+name = ["req_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["res_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.40]
 load_ff = 4
 
 [[timing.port]]
