@@ -55,7 +55,7 @@ module lpm_tile
   logic [63:0] staging_data;
 
   // Node memory
-  logic [1:0][3:0] memory_enable;
+  logic [7:0]      memory_enable;
   logic [7:0]      memory_address;
   logic [127:0]    memory_write_data;
   logic [511:0]    bank0_data;
@@ -212,10 +212,10 @@ module lpm_tile
   end
 
   // Enable the addressed bank for a read, or the addressed macro for a commit
+  // Macro 4 * bank + column holds line bits 128 * column upwards of its bank.
   always_comb begin
-    for (int bank = 0; bank < 2; bank++)
-      for (int column = 0; column < 4; column++)
-        memory_enable[bank][column] = stage0_bank_read[bank] | (stage0_commit & (stage0_data[76] == 1'(bank)) & (stage0_data[67:66] == 2'(column)));
+    for (int macro = 0; macro < 8; macro++)
+      memory_enable[macro] = stage0_bank_read[macro / 4] | (stage0_commit & ({stage0_data[76], stage0_data[67:66]} == 3'(macro)));
   end
 
   assign memory_address = stage0_write ? stage0_data[75:68] : stage0_node[7:0];
@@ -223,7 +223,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b0_c0 (
     .clk        (clk),
-    .enable     (memory_enable[0][0]),
+    .enable     (memory_enable[0]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -232,7 +232,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b0_c1 (
     .clk        (clk),
-    .enable     (memory_enable[0][1]),
+    .enable     (memory_enable[1]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -241,7 +241,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b0_c2 (
     .clk        (clk),
-    .enable     (memory_enable[0][2]),
+    .enable     (memory_enable[2]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -250,7 +250,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b0_c3 (
     .clk        (clk),
-    .enable     (memory_enable[0][3]),
+    .enable     (memory_enable[3]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -259,7 +259,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b1_c0 (
     .clk        (clk),
-    .enable     (memory_enable[1][0]),
+    .enable     (memory_enable[4]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -268,7 +268,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b1_c1 (
     .clk        (clk),
-    .enable     (memory_enable[1][1]),
+    .enable     (memory_enable[5]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -277,7 +277,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b1_c2 (
     .clk        (clk),
-    .enable     (memory_enable[1][2]),
+    .enable     (memory_enable[6]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -286,7 +286,7 @@ module lpm_tile
 
   lpm_sram_256x128 u_mem_b1_c3 (
     .clk        (clk),
-    .enable     (memory_enable[1][3]),
+    .enable     (memory_enable[7]),
     .write      (stage0_write),
     .address    (memory_address),
     .write_data (memory_write_data),
@@ -322,10 +322,13 @@ module lpm_tile
   end
 
   // Form the chunk's below masks while the memory is read
+  for (genvar level = 0; level < 7; level++) begin : g_internal_below
+    for (genvar value = 0; value < (1 << level); value++) begin : g_value
+      assign internal_below[(1 << level) - 1 + value] = value < (int'(stage1_chunk) >> (7 - level));
+    end
+  end
+
   always_comb begin
-    for (int level = 0; level < 7; level++)
-      for (int value = 0; value < (1 << level); value++)
-        internal_below[(1 << level) - 1 + value] = value < (int'(stage1_chunk) >> (7 - level));
     for (int position = 0; position < 128; position++)
       external_below[position] = position < int'(stage1_chunk);
   end

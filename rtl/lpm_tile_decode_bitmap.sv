@@ -30,10 +30,13 @@ module lpm_tile_decode_bitmap (
   end
 
   // Count lengths 0 to 2 bit by bit
+  for (genvar level = 0; level < 3; level++) begin : g_short
+    for (genvar value = 0; value < (1 << level); value++) begin : g_value
+      assign short_counted[(1 << level) - 1 + value] = internal[(1 << level) - 1 + value] & (longer[level] | (longest[level] & internal_below[(1 << level) - 1 + value]));
+    end
+  end
+
   always_comb begin
-    for (int level = 0; level < 3; level++)
-      for (int value = 0; value < (1 << level); value++)
-        short_counted[(1 << level) - 1 + value] = internal[(1 << level) - 1 + value] & (longer[level] | (longest[level] & internal_below[(1 << level) - 1 + value]));
     internal_count[0] = '0;
     for (int position = 0; position < 7; position++)
       internal_count[0] = internal_count[0] + 4'(short_counted[position]);
@@ -42,19 +45,22 @@ module lpm_tile_decode_bitmap (
   // Count every byte of lengths 3 to 6 whole and below the chunk, then pick
   // by the longest match. Both counts start from the line register, so that
   // the match search does not lie ahead of the adders.
-  always_comb begin
-    for (int level = 3; level < 7; level++) begin
-      for (int offset = 0; offset < (1 << (level - 3)); offset++) begin
-        logic [3:0] whole;
-        logic [3:0] below;
+  for (genvar level = 3; level < 7; level++) begin : g_long
+    for (genvar offset = 0; offset < (1 << (level - 3)); offset++) begin : g_byte
+      localparam int FIRST = (1 << level) - 1 + 8 * offset;
+      logic [3:0] whole;
+      logic [3:0] below;
+
+      always_comb begin
         whole = '0;
         below = '0;
         for (int bit_index = 0; bit_index < 8; bit_index++) begin
-          whole = whole + 4'(internal[(1 << level) - 1 + 8 * offset + bit_index]);
-          below = below + 4'(internal[(1 << level) - 1 + 8 * offset + bit_index] & internal_below[(1 << level) - 1 + 8 * offset + bit_index]);
+          whole = whole + 4'(internal[FIRST + bit_index]);
+          below = below + 4'(internal[FIRST + bit_index] & internal_below[FIRST + bit_index]);
         end
-        internal_count[(1 << (level - 3)) + offset] = ({4{longer[level]}} & whole) | ({4{longest[level]}} & below);
       end
+
+      assign internal_count[(1 << (level - 3)) + offset] = ({4{longer[level]}} & whole) | ({4{longest[level]}} & below);
     end
   end
 

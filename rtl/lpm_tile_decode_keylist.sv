@@ -9,40 +9,47 @@ module lpm_tile_decode_keylist (
   output logic [8:0]        child
 );
 
-  logic [19:0]      match;
-  logic [19:0]      result_match;
-  logic [19:0]      child_match;
-  logic [3:0]       column_result_hit;
-  logic [3:0]       column_child_hit;
-  logic [3:0][12:0] column_result;
-  logic [3:0][8:0]  column_child;
+  logic [19:0]       match;
+  logic [19:0]       result_match;
+  logic [19:0]       child_match;
+  logic [19:0][12:0] result_pointer;
+  logic [19:0][8:0]  child_pointer;
+  logic [3:0]        column_result_hit;
+  logic [3:0]        column_child_hit;
+  logic [3:0][12:0]  column_result;
+  logic [3:0][8:0]   column_child;
 
   // Compare the top bits of every entry
-  always_comb begin
-    for (int index = 0; index < 20; index++) begin
-      logic [6:0] mask;
-      for (int bit_index = 0; bit_index < 7; bit_index++)
-        mask[6 - bit_index] = entry[index][9:7] > 3'(bit_index);
-      match[index] = entry[index][24] & ~|((entry[index][6:0] ^ chunk) & mask);
-      result_match[index] = match[index] & ~entry[index][10];
-      child_match[index] = match[index] & entry[index][10];
-    end
+  for (genvar index = 0; index < 20; index++) begin : g_entry
+    assign match[index] = entry[index][24] & ~|((entry[index][6:0] ^ chunk) & ~(7'h7f >> entry[index][9:7]));
+    assign result_match[index] = match[index] & ~entry[index][10];
+    assign child_match[index] = match[index] & entry[index][10];
+    assign result_pointer[index] = entry[index][23:11];
+    assign child_pointer[index] = entry[index][19:11];
   end
 
   // Pick the first result entry and the first child entry on their own,
   // within each column of five entries and then across the four columns
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      column_result_hit[column] = 1'b0;
-      column_child_hit[column] = 1'b0;
-      column_result[column] = '0;
-      column_child[column] = '0;
+      logic        result_seen;
+      logic        child_seen;
+      logic [12:0] result_pick;
+      logic [8:0]  child_pick;
+      result_seen = 1'b0;
+      child_seen = 1'b0;
+      result_pick = '0;
+      child_pick = '0;
       for (int slot = 0; slot < 5; slot++) begin
-        column_result[column] = column_result[column] | ({13{result_match[5 * column + slot] & ~column_result_hit[column]}} & entry[5 * column + slot][23:11]);
-        column_child[column] = column_child[column] | ({9{child_match[5 * column + slot] & ~column_child_hit[column]}} & entry[5 * column + slot][19:11]);
-        column_result_hit[column] = column_result_hit[column] | result_match[5 * column + slot];
-        column_child_hit[column] = column_child_hit[column] | child_match[5 * column + slot];
+        result_pick = result_pick | ({13{result_match[5 * column + slot] & ~result_seen}} & result_pointer[5 * column + slot]);
+        child_pick = child_pick | ({9{child_match[5 * column + slot] & ~child_seen}} & child_pointer[5 * column + slot]);
+        result_seen = result_seen | result_match[5 * column + slot];
+        child_seen = child_seen | child_match[5 * column + slot];
       end
+      column_result_hit[column] = result_seen;
+      column_child_hit[column] = child_seen;
+      column_result[column] = result_pick;
+      column_child[column] = child_pick;
     end
   end
 

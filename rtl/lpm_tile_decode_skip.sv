@@ -23,12 +23,8 @@ module lpm_tile_decode_skip (
   assign difference = key ^ path;
 
   // Cover the top bits up to the result length and up to the span
-  always_comb begin
-    for (int position = 0; position < 28; position++) begin
-      result_mask[27 - position] = result_length > 5'(position);
-      path_mask[27 - position] = position < 7 * (int'(span) + 1);
-    end
-  end
+  assign result_mask = ~(28'hfffffff >> result_length);
+  assign path_mask = {{7{1'b1}}, {7{span != 2'd0}}, {7{span[1]}}, {7{span == 2'd3}}};
 
   // Apply the result on a prefix match and the target on a full match
   // A result length past the path is out of range and never applies.
