@@ -97,7 +97,7 @@ module lpm_leaf
   // Keep the memories idle in reset and scan shift
   assign memory_allowed = core_rst_n & ~scan_en;
 
-  // The flow stitches the chains
+  // Scan chains are stitched by the flow
   assign scan_out = 1'b0;
 
   // Capture the hop bus
@@ -278,7 +278,7 @@ module lpm_leaf
     .result (match_result)
   );
 
-  // Register the match; the line is only valid after a read
+  // Register the match, which counts only after a read
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       stage3_valid <= 1'b0;

@@ -163,7 +163,7 @@ module lpm_tile
   // Keep the memories idle in reset and scan shift
   assign memory_allowed = core_rst_n & ~scan_en;
 
-  // The flow stitches the chains
+  // Scan chains are stitched by the flow
   assign scan_out = 1'b0;
 
   // Capture the hop bus
@@ -530,7 +530,7 @@ module lpm_tile
     stage4_external_total <= external_total;
   end
 
-  // Add the counts to the bases; they are zero unless the node is a bitmap
+  // Add the bitmap counts to the bases, which are zero for other formats
   assign result_index = stage4_result + {6'd0, stage4_internal_total};
   assign child_line = stage4_child + {2'd0, stage4_external_total};
 

@@ -32,6 +32,8 @@ module lpm_tile_decode_skip (
   assign result = result_index;
   assign child_hit = ~|(difference & path_mask);
   assign child = target;
+  // A span that runs past the leaf reaches it with passes left, so the leaf
+  // reads nothing and the lookup keeps its best result.
   assign child_pass = span;
 
 endmodule
