@@ -138,7 +138,7 @@ module lpm_result_stage
     end
   end
 
-  // result macros
+  // connect result macros
   lpm_sram_256x256 u_result_m0 (
     .clk(clk),
     .enable(macro_enable[0]),

@@ -47,7 +47,7 @@ module lpm_root_stage
   assign bank_enable[0] = access && !index[0];
   assign bank_enable[1] = access && index[0];
 
-  // root banks
+  // connect root banks
   lpm_sram_2048x39 u_root_b0 (
     .clk(clk),
     .enable(bank_enable[0]),
@@ -107,7 +107,8 @@ module lpm_root_stage
     end
   end
 
-  // A write leaves the macros disabled, so load the entry for lookups only and keep unknown read data out of the hop.
+  // Load the entry for lookups only. A write leaves the macros disabled, and their unknown read data must
+  // stay out of the hop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_entry <= '0;

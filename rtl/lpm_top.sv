@@ -147,7 +147,7 @@ module lpm_top
     .gated_clk(partition_clk[4])
   );
 
-  // stage tiles
+  // chain stage tiles
   lpm_tile u_tile0 (
     .clk(partition_clk[0]),
     .rst_n(rst_early_n),
@@ -248,7 +248,7 @@ module lpm_top
     .out_best(hop_best[4])
   );
 
-  // leaf match
+  // match in leaf
   lpm_leaf u_leaf (
     .clk(partition_clk[4]),
     .rst_n(rst_early_n),
