@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 set failures 0
+set open_items 0
 set level ""
 set pending [dict create]
 
@@ -20,6 +21,8 @@ proc result {status name detail} {
   puts [format "%-4s %-22s %s" $status $name $detail]
   if {$status eq "FAIL"} {
     incr ::failures
+  } elseif {$status eq "OPEN"} {
+    incr ::open_items
   }
 }
 
@@ -44,7 +47,7 @@ proc finish {} {
     puts "check_floorplan: $::failures checks failed"
     exit 1
   }
-  puts "check_floorplan: every check passed"
+  puts "check_floorplan: no check failed, $::open_items open on the pending list"
   exit 0
 }
 
@@ -90,11 +93,15 @@ set reader [interp create]
 if {[catch {$reader eval [list source $settings]} message]} {
   give_up "$settings: $message"
 }
-foreach name {macro_halo_x macro_halo_y max_routing_layer} {
+foreach name {macro_halo_x macro_halo_y} {
   if {![$reader eval [list info exists $name]]} {
     give_up "$settings sets no $name"
   }
   set $name [$reader eval [list set $name]]
+}
+set max_routing_layer ""
+if {[$reader eval {info exists max_routing_layer}]} {
+  set max_routing_layer [$reader eval {set max_routing_layer}]
 }
 interp delete $reader
 if {[catch {read_db $::env(ODB)} message]} {
@@ -182,9 +189,30 @@ if {[llength $memories] == 0 && $level ne "lpm_top"} {
   result PASS keep_out "[llength $memories] memories carry a halo of $macro_halo_x x $macro_halo_y um"
 }
 
+# Cells are judged against the keep-outs only once they are legalized, because global placement overlaps.
+set row_y [dict create]
+set site_width 1
+set row_x 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x y
+  dict set row_y $y 1
+  set site_width [[$row getSite] getWidth]
+}
+set legal 1
+foreach inst $cells {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![dict exists $row_y $y] || ($x - $row_x) % $site_width != 0} {
+    set legal 0
+    break
+  }
+}
+
 set intruders {}
 foreach inst $cells {
-  if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
     continue
   }
   set box [$inst getBBox]
@@ -196,7 +224,9 @@ foreach inst $cells {
     }
   }
 }
-if {[llength $intruders] > 0} {
+if {!$legal} {
+  puts [format "%-4s %-22s %s" INFO keep_out_cells "not legalized yet, [llength $intruders] cells overlap a keep-out"]
+} elseif {[llength $intruders] > 0} {
   result FAIL keep_out_cells "[llength $intruders] cells inside a memory's keep-out: [lrange $intruders 0 3]"
 } else {
   result PASS keep_out_cells "no cell inside a memory's keep-out"
@@ -256,13 +286,14 @@ if {$level eq "lpm_top"} {
   check_side pins_request {req_*} west
   check_side pins_result {res_*} east
 } else {
-  # The spine-facing edge is the one opposite the macro row.
-  set macro_y 0
+  # The spine-facing edge is the one farther from the macro row, where the logic band lies.
+  set macro_low [$die yMax]
+  set macro_high [$die yMin]
   foreach inst $memories {
-    set macro_y [expr {$macro_y + [y_center [$inst getBBox]]}]
+    set macro_low [expr {min($macro_low, [[$inst getBBox] yMin])}]
+    set macro_high [expr {max($macro_high, [[$inst getBBox] yMax])}]
   }
-  set macro_y [expr {$macro_y / max(1, [llength $memories])}]
-  set spine_edge [expr {$macro_y > [y_center $die] ? "south" : "north"}]
+  set spine_edge [expr {$macro_low - [$die yMin] > [$die yMax] - $macro_high ? "south" : "north"}]
   check_side pins_hop {in_* out_*} $spine_edge
 
   set clock [$block findBTerm clk]
@@ -501,7 +532,9 @@ if {[llength $scan_flops] > 0 && $tied == [llength $scan_flops]} {
 set limit [dict get $top_layer $level]
 set tech [ord::get_db_tech]
 set limit_level [[$tech findLayer $limit] getRoutingLevel]
-if {$max_routing_layer ne $limit} {
+if {$max_routing_layer eq ""} {
+  result FAIL routing_settings "$settings sets no max_routing_layer, the limit is $limit"
+} elseif {$max_routing_layer ne $limit} {
   result FAIL routing_settings "the flow routes up to $max_routing_layer, the limit is $limit"
 } else {
   result PASS routing_settings "the flow routes up to $max_routing_layer"

@@ -65,3 +65,11 @@ load_ff = 10
 
 [power]
 workload = "test=workload"
+
+# The floorplan check must fail on a memory turned the wrong way.
+[[fault]]
+name = "rotated_macro"
+build = "openroad -no_init -no_splash -exit tests/cases/floorplan_rotated_macro.tcl"
+command = "env LEVEL=lpm_tile ODB=build/lpm_tile/4_1_gpl.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl"
+says = "FAIL macro_orientation"
+needs = ["build/lpm_tile/4_1_gpl.odb"]
