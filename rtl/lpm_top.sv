@@ -18,36 +18,36 @@ module lpm_top
   output logic [5:0]   scan_out
 );
 
-  localparam int HOPS = 5;
+  localparam int PARTITIONS = 5;
 
-  logic                                      rst_sync_n;
-  logic                                      rst_early_n;
-  logic                                      rst_top_n;
+  logic                                            rst_sync_n;
+  logic                                            rst_early_n;
+  logic                                            rst_top_n;
 
-  logic                                      ingress_valid;
-  logic                                      ingress_write;
-  logic                                      ingress_root_write;
-  logic [HOP_DATA_BITS-1:0]                  ingress_data;
+  logic                                            ingress_valid;
+  logic                                            ingress_write;
+  logic                                            ingress_root_write;
+  logic [HOP_DATA_BITS-1:0]                        ingress_data;
 
-  logic [HOPS-1:0]                           gate_enable;
-  logic [HOPS-1:0]                           partition_clk;
+  logic [PARTITIONS-1:0]                           gate_enable;
+  logic [PARTITIONS-1:0]                           partition_clk;
 
-  logic [HOPS-1:0]                           hop_valid;
-  logic [HOPS-1:0]                           hop_write;
-  logic [HOPS-1:0][HOP_DATA_BITS-1:0]        hop_data;
-  logic [HOPS-1:0]                           hop_node_valid;
-  logic [HOPS-1:0][NODE_LINE_ADDR_BITS-1:0]  hop_node;
-  logic [HOPS-1:0][1:0]                      hop_pass;
-  logic [HOPS-1:0]                           hop_best_valid;
-  logic [HOPS-1:0][RESULT_INDEX_BITS-1:0]    hop_best;
+  logic [PARTITIONS-1:0]                           hop_valid;
+  logic [PARTITIONS-1:0]                           hop_write;
+  logic [PARTITIONS-1:0][HOP_DATA_BITS-1:0]        hop_data;
+  logic [PARTITIONS-1:0]                           hop_node_valid;
+  logic [PARTITIONS-1:0][NODE_LINE_ADDR_BITS-1:0]  hop_node;
+  logic [PARTITIONS-1:0][1:0]                      hop_pass;
+  logic [PARTITIONS-1:0]                           hop_best_valid;
+  logic [PARTITIONS-1:0][RESULT_INDEX_BITS-1:0]    hop_best;
 
-  logic                                      leaf_valid;
-  logic                                      leaf_write;
-  logic [HOP_DATA_BITS-1:0]                  leaf_data;
-  logic                                      leaf_best_valid;
-  logic [RESULT_INDEX_BITS-1:0]              leaf_best;
-  logic                                      leaf_hit;
-  logic [31:0]                               leaf_result;
+  logic                                            leaf_valid;
+  logic                                            leaf_write;
+  logic [HOP_DATA_BITS-1:0]                        leaf_data;
+  logic                                            leaf_best_valid;
+  logic [RESULT_INDEX_BITS-1:0]                    leaf_best;
+  logic                                            leaf_hit;
+  logic [31:0]                                     leaf_result;
 
   // synchronize reset
   lpm_reset_sync u_reset_sync (
