@@ -88,6 +88,7 @@ module lpm_tile
   logic [511:0] stage2_line;
   logic [126:0] stage2_internal_below;
   logic [127:0] stage2_external_below;
+  logic [127:0] external_select;
 
   // First decode stage
   logic [2:0]        format;
@@ -131,7 +132,7 @@ module lpm_tile
   logic [1:0]       stage3_child_pass;
   logic [15:0][3:0] stage3_internal_count;
   logic [7:0][4:0]  stage3_external_count;
-  logic [6:0]       internal_total;
+  logic [1:0][6:0]  internal_total;
   logic [6:0]       external_total;
 
   // Edge 4, second decode register
@@ -148,7 +149,7 @@ module lpm_tile
   logic        stage4_child_hit;
   logic [8:0]  stage4_child;
   logic [1:0]  stage4_child_pass;
-  logic [6:0]  stage4_internal_total;
+  logic [1:0][6:0] stage4_internal_total;
   logic [6:0]  stage4_external_total;
   logic [12:0] result_index;
   logic [8:0]  child_line;
@@ -364,11 +365,17 @@ module lpm_tile
     stage2_best <= stage1_best;
   end
 
+  // Turn the below mask into the chunk's one-hot position
+  // The dense and bitmap selects use it instead of the chunk, to keep the
+  // chunk's fanout down to the key-list and skip compares.
+  assign external_select = ~stage2_external_below & {stage2_external_below[126:0], 1'b1};
+
   // Decode every format in parallel
   assign format = stage2_line[2:0];
 
   lpm_tile_decode_dense u_dense (
     .chunk        (stage2_chunk),
+    .select       (external_select),
     .result_valid (stage2_line[383:256]),
     .child_valid  (stage2_line[255:128]),
     .result_base  (stage2_line[24:12]),
@@ -380,16 +387,16 @@ module lpm_tile
   );
 
   lpm_tile_decode_bitmap u_bitmap (
-    .enable         (format == FMT_BITMAP),
-    .chunk          (stage2_chunk),
-    .internal       (stage2_line[382:256]),
-    .external       (stage2_line[255:128]),
-    .internal_below (stage2_internal_below),
-    .external_below (stage2_external_below),
-    .result_hit     (bitmap_result_hit),
-    .child_hit      (bitmap_child_hit),
-    .internal_count (bitmap_internal_count),
-    .external_count (bitmap_external_count)
+    .enable          (format == FMT_BITMAP),
+    .internal        (stage2_line[382:256]),
+    .external        (stage2_line[255:128]),
+    .internal_below  (stage2_internal_below),
+    .external_below  (stage2_external_below),
+    .external_select (external_select),
+    .result_hit      (bitmap_result_hit),
+    .child_hit       (bitmap_child_hit),
+    .internal_count  (bitmap_internal_count),
+    .external_count  (bitmap_external_count)
   );
 
   always_comb begin
@@ -490,10 +497,16 @@ module lpm_tile
   end
 
   // Add up the bitmap group counts
+  // The internal counts are left as two sums, and the third stage adds both
+  // to the base, to move one adder out of this stage.
   always_comb begin
-    internal_total = '0;
-    for (int group = 0; group < 16; group++)
-      internal_total = internal_total + 7'(stage3_internal_count[group]);
+    for (int half = 0; half < 2; half++) begin
+      logic [6:0] sum;
+      sum = '0;
+      for (int group = 0; group < 8; group++)
+        sum = sum + 7'(stage3_internal_count[8 * half + group]);
+      internal_total[half] = sum;
+    end
     external_total = '0;
     for (int group = 0; group < 8; group++)
       external_total = external_total + 7'(stage3_external_count[group]);
@@ -531,7 +544,7 @@ module lpm_tile
   end
 
   // Add the bitmap counts to the bases, which are zero for other formats
-  assign result_index = stage4_result + {6'd0, stage4_internal_total};
+  assign result_index = stage4_result + {6'd0, stage4_internal_total[0]} + {6'd0, stage4_internal_total[1]};
   assign child_line = stage4_child + {2'd0, stage4_external_total};
 
   // Drive the hop bus from flops

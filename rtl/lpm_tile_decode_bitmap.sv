@@ -2,27 +2,40 @@
 
 module lpm_tile_decode_bitmap (
   input  logic             enable,
-  input  logic [6:0]       chunk,
   input  logic [126:0]     internal,
   input  logic [127:0]     external,
   input  logic [126:0]     internal_below,
   input  logic [127:0]     external_below,
+  input  logic [127:0]     external_select,
   output logic             result_hit,
   output logic             child_hit,
   output logic [15:0][3:0] internal_count,
   output logic [7:0][4:0]  external_count
 );
 
+  logic [126:0] internal_select;
   logic [6:0]   match;
   logic [6:0]   longer;
   logic [6:0]   longest;
   logic [6:0]   short_counted;
   logic [127:0] external_counted;
 
+  // Turn each length's below mask into the chunk's one-hot position
+  // Length 0 has a single position, which every chunk meets.
+  assign internal_select[0] = 1'b1;
+
+  for (genvar level = 1; level < 7; level++) begin : g_select
+    localparam int FIRST = (1 << level) - 1;
+    localparam int SIZE = 1 << level;
+    assign internal_select[FIRST +: SIZE] = ~internal_below[FIRST +: SIZE] & {internal_below[FIRST +: SIZE - 1], 1'b1};
+  end
+
   // Find the internal prefix of every length that the chunk meets
+  for (genvar level = 0; level < 7; level++) begin : g_match
+    assign match[level] = enable & |(internal[(1 << level) - 1 +: (1 << level)] & internal_select[(1 << level) - 1 +: (1 << level)]);
+  end
+
   always_comb begin
-    for (int level = 0; level < 7; level++)
-      match[level] = enable & internal[(1 << level) - 1 + (int'(chunk) >> (7 - level))];
     for (int level = 0; level < 7; level++) begin
       longer[level] = |(match >> (level + 1));
       longest[level] = match[level] & ~longer[level];
@@ -75,6 +88,6 @@ module lpm_tile_decode_bitmap (
   end
 
   assign result_hit = |match;
-  assign child_hit = enable & external[chunk];
+  assign child_hit = enable & |(external & external_select);
 
 endmodule
