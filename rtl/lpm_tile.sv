@@ -55,23 +55,23 @@ module lpm_tile
   logic [63:0] staging_data;
 
   // Node memory
-  logic [7:0]      memory_enable;
-  logic [7:0]      memory_address;
-  logic [127:0]    memory_write_data;
-  logic [511:0]    bank0_data;
-  logic [511:0]    bank1_data;
+  logic [7:0]   memory_enable;
+  logic [7:0]   memory_address;
+  logic [127:0] memory_write_data;
+  logic [511:0] bank0_data;
+  logic [511:0] bank1_data;
 
   // Edge 1, memory read
-  logic        stage1_valid;
-  logic        stage1_write;
-  logic [87:0] stage1_data;
-  logic [6:0]  stage1_chunk;
-  logic [1:0]  stage1_bank_read;
-  logic        stage1_through;
-  logic [8:0]  stage1_node;
-  logic [1:0]  stage1_pass;
-  logic        stage1_best_valid;
-  logic [12:0] stage1_best;
+  logic         stage1_valid;
+  logic         stage1_write;
+  logic [87:0]  stage1_data;
+  logic [6:0]   stage1_chunk;
+  logic [1:0]   stage1_bank_read;
+  logic         stage1_through;
+  logic [8:0]   stage1_node;
+  logic [1:0]   stage1_pass;
+  logic         stage1_best_valid;
+  logic [12:0]  stage1_best;
   logic [126:0] internal_below;
   logic [127:0] external_below;
 
@@ -136,23 +136,23 @@ module lpm_tile
   logic [6:0]       external_total;
 
   // Edge 4, second decode register
-  logic        stage4_valid;
-  logic        stage4_write;
-  logic [87:0] stage4_data;
-  logic        stage4_through;
-  logic [8:0]  stage4_node;
-  logic [1:0]  stage4_pass;
-  logic        stage4_best_valid;
-  logic [12:0] stage4_best;
-  logic        stage4_result_hit;
-  logic [12:0] stage4_result;
-  logic        stage4_child_hit;
-  logic [8:0]  stage4_child;
-  logic [1:0]  stage4_child_pass;
+  logic            stage4_valid;
+  logic            stage4_write;
+  logic [87:0]     stage4_data;
+  logic            stage4_through;
+  logic [8:0]      stage4_node;
+  logic [1:0]      stage4_pass;
+  logic            stage4_best_valid;
+  logic [12:0]     stage4_best;
+  logic            stage4_result_hit;
+  logic [12:0]     stage4_result;
+  logic            stage4_child_hit;
+  logic [8:0]      stage4_child;
+  logic [1:0]      stage4_child_pass;
   logic [1:0][6:0] stage4_internal_total;
-  logic [6:0]  stage4_external_total;
-  logic [12:0] result_index;
-  logic [8:0]  child_line;
+  logic [6:0]      stage4_external_total;
+  logic [12:0]     result_index;
+  logic [8:0]      child_line;
 
   // Register the reset once at the boundary
   always_ff @(posedge clk)
