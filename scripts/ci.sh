@@ -11,13 +11,15 @@ start=$(date +%s)
 passed=0
 failed=0
 
-# Run one step with its output in a log, and print its result and the log's tail on a failure.
+# Run one step with its output in a log. Print its verdict lines, and the log's tail on a failure.
 step() {
   local name=$1
   shift
   local began=$(date +%s)
+  local log=$out/logs/$name.log
   echo "ci: $name started"
-  if "$@" >"$out/logs/$name.log" 2>&1; then
+  if "$@" >"$log" 2>&1; then
+    grep -E '^(PASS|FAIL|OPEN|INFO|ERROR|N/A) |^SIGNOFF ' "$log" | sed "s/^/    $name: /"
     echo "ci: $name passed in $(( $(date +%s) - began )) s"
     return 0
   fi
