@@ -18,6 +18,13 @@ sdc = ["constraints/lpm_tile_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the top's memories, which its bench instantiates around this block
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x256"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
