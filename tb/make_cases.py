@@ -13,6 +13,9 @@ import lpm_model as model  # noqa: E402
 from lpm_model import Prefix  # noqa: E402
 
 LATENCY = 36
+
+# Repeat the writes of 42 edges before a reset, two more than the configuration
+# software must, so that the count needs no exact alignment with rst_n's fall.
 RESEND_WINDOW = 42
 
 RECORD_END = 0x00
@@ -35,6 +38,18 @@ def line_of(target, address):
 
 def field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
+
+
+def used_lines(tables):
+    lines = set()
+    for target, address, word in model.table_words(tables):
+        if word:
+            lines.add((target, line_of(target, address)))
+    return lines
+
+
+def word_packets(target, address, word):
+    return [model.write_packet(target, address, part, field(word, 64 * part, 64)) for part in range(model.PARTS[target])]
 
 
 def packet_target(word):
@@ -74,11 +89,10 @@ class Case:
         self.ready_low = None
         self.resets = []
         self.prefixes = []
-        self.root_written = set()
+        self.defined = set()
         self.words = []
         self.open_words = {}
         self.unsettled = False
-        self.lookup_cache = {}
 
     # stimulus records
 
@@ -119,10 +133,9 @@ class Case:
         if packet_part(word) == model.PARTS[target] - 1:
             del self.open_words[target]
 
-    def send(self, packets, gap=0):
+    def send(self, packets):
         for word in packets:
             self.request(word)
-            self.idle(gap)
 
     def reset(self, offset, width):
         """Pulse rst_n low, starting offset hundredths of a period after a falling clock edge"""
@@ -150,31 +163,40 @@ class Case:
         self.unsettled = False
         return len(packets)
 
+    def timed_reset(self, events, offset, width):
+        """Send each packet on its own edge, counted from the reset edge, and reset in between"""
+        events = sorted(events, key=lambda event: event[0])
+        fall = self.edge - min(0, events[0][0])
+        pending = True
+        for relative, word in events:
+            if relative >= 0 and pending:
+                self.idle(fall - self.edge)
+                self.reset(offset, width)
+                pending = False
+            self.idle(fall + relative - self.edge)
+            assert self.request(word) == fall + relative
+        if pending:
+            self.idle(fall - self.edge)
+            self.reset(offset, width)
+        return fall
+
     # lookups
 
-    def lookup(self, key, prefixes=None, handle=None):
+    def lookup(self, key, prefixes=None, reserved=0):
+        """Look a key up; the expected result follows the given prefix set, else the set in force"""
         explicit = prefixes is not None
         if prefixes is None:
             prefixes = self.prefixes
-        assert root_index(key) in self.root_written, f"root entry {root_index(key):#x} never written"
-        if handle is None:
-            handle = self.rng.getrandbits(24)
-        hit, result = self.reference(prefixes, key)
-        edge = self.request(model.lookup_packet(key, handle))
-        delivered = not any(edge <= fall + 1 for fall in self.resets if fall + 1 < edge + LATENCY)
-        assert explicit or not delivered or not self.unsettled or edge > self.ready_low[1], \
-            "lookup judged while lost writes are still outstanding"
-        if delivered and self.unsettled and not explicit and self.resets and edge > self.resets[-1] + 1:
-            raise AssertionError("lookup after a reset before the lost writes were repeated")
+        assert (model.TARGET_ROOT, root_index(key)) in self.defined, f"root entry {root_index(key):#x} never written"
+        handle = self.rng.getrandbits(24)
+        hit, result = model.linear_lookup(prefixes, key)
+        edge = self.request(model.lookup_packet(key, handle) | (reserved << 88))
+        dropped = any(edge <= fall + 1 < edge + LATENCY for fall in self.resets)
+        if self.unsettled and not dropped and not explicit:
+            raise AssertionError("lookup judged before the writes lost to a reset were repeated")
         self.expected.append(model.result_word(handle, hit, result))
         self.lookup_edges.append(edge)
         return edge
-
-    def reference(self, prefixes, key):
-        entry = (id(prefixes), key)
-        if entry not in self.lookup_cache:
-            self.lookup_cache[entry] = (prefixes, model.linear_lookup(prefixes, key))
-        return self.lookup_cache[entry][1]
 
     # table loading
 
@@ -182,28 +204,34 @@ class Case:
         """Write every word of every line that any image uses, with the first image's contents"""
         used = set()
         for tables in images:
-            for target, address, word in model.table_words(tables):
-                if word:
-                    used.add((target, line_of(target, address)))
-        for index in extra_roots:
-            used.add((model.TARGET_ROOT, index))
+            used |= used_lines(tables)
+        used |= {(model.TARGET_ROOT, index) for index in extra_roots}
         packets = []
         for target, address, word in model.table_words(images[0]):
             if (target, line_of(target, address)) in used:
-                for part in range(model.PARTS[target]):
-                    packets.append(model.write_packet(target, address, part, field(word, 64 * part, 64)))
-        self.root_written |= {line for target, line in used if target == model.TARGET_ROOT}
+                packets += word_packets(target, address, word)
+                self.defined.add((target, address))
         self.send(packets)
         return len(packets)
 
-    def update(self, tables, old, prefixes, gap_choices=(0,)):
+    def update(self, tables, old, prefixes, extra_roots=(), gap_choices=(0,)):
         """Move from one image to another, with no lookup until the last word"""
         packets = model.write_packets(tables, old)
-        for word in packets:
+        changed = {(packet_target(word), packet_address(word)) for word in packets}
+        used = used_lines(tables) | {(model.TARGET_ROOT, index) for index in extra_roots}
+        fill = []
+        # Write the unwritten words of new lines first, because a gate-level
+        # run starts the memories at random.
+        for target, address, word in model.table_words(tables):
+            if (target, line_of(target, address)) in used and (target, address) not in self.defined:
+                if (target, address) not in changed:
+                    fill += word_packets(target, address, word)
+                self.defined.add((target, address))
+        for word in fill + packets:
             self.request(word)
             self.idle(self.rng.choice(gap_choices))
         self.prefixes = prefixes
-        return len(packets)
+        return len(fill + packets)
 
     # output
 
@@ -214,7 +242,8 @@ class Case:
                 count += 1
         return count
 
-    def write(self, folder, stem):
+    def write(self, folder):
+        stem = self.name
         self.records.append((RECORD_END, 0))
         lookups = len(self.expected)
         header = (RECORD_HEADER, (CASE_MAGIC << 64) | (lookups << 32) | min(self.edge + 1000, 0xFFFFFFFF))
@@ -277,6 +306,20 @@ def workload_routes(rng, roots, sites, lines, per_line):
     for index in rng.sample(indices, min(3, roots)):
         add_route(routes, rng, index << 52, rng.randrange(8, 12))
     return routes
+
+
+def fanout_routes(routes, rng, index):
+    """A tile-1 node with more than 20 results and a tile-2 node with a child under most chunks"""
+    top = index << 52
+    branch = truncate(top | rng.getrandbits(52), 19)
+    for _ in range(26):
+        add_route(routes, rng, branch | rng.getrandbits(45), rng.randrange(20, 26))
+    hub = truncate(branch | rng.getrandbits(45), 26)
+    # a second child far from the first keeps the tile-1 node sparse
+    far = hub ^ (64 << 38)
+    add_route(routes, rng, far | rng.getrandbits(38), 30)
+    for child in rng.sample(range(model.CHUNKS), 72):
+        add_route(routes, rng, hub | (child << 31) | rng.getrandbits(31), rng.randrange(33, 40))
 
 
 def keys_for(rng, prefixes, count, roots, empty_roots=()):
@@ -352,19 +395,65 @@ def result_update(rng, prefixes, tables, choose, target, formats=None, seed=0, t
     raise RuntimeError(f"no single-word result change found for target {target}")
 
 
-def tile_update(rng, prefixes, tables, formats, avoid=(), tries=300):
-    """Find a route in tiles 1 to 3 that the compiler can shorten by one bit with one tile word"""
+def tile_update(rng, prefixes, tables, formats, avoid=(), tile=None, seed=0, tries=300):
+    """Find a route that the compiler can shorten by one bit with one word of a tile"""
+    if tile is None:
+        low, high, targets = 20, 40, range(model.TARGET_TILE0, model.TARGET_TILE0 + model.TILES)
+    else:
+        low = model.tile_start(tile) + (2 if tile == 0 else 1)
+        high = model.tile_start(tile) + model.STRIDE
+        targets = [model.TARGET_TILE0 + tile]
+    candidates = [item for item in prefixes if low <= item.length < high and item not in avoid]
     for _ in range(tries):
-        prefix = rng.choice([item for item in prefixes if 20 <= item.length < 40 and item not in avoid])
+        prefix = rng.choice(candidates)
         shorter = Prefix(truncate(prefix.value, prefix.length - 1), prefix.length - 1, prefix.result)
         if any(item.value == shorter.value and item.length == shorter.length for item in prefixes):
             continue
         changed = sorted([item for item in prefixes if item != prefix] + [shorter])
-        image = model.compile_tables(changed, formats)
+        image = model.compile_tables(changed, formats, seed)
         packets = model.write_packets(image, tables)
-        if single_word(packets) and model.TARGET_TILE0 <= packet_target(packets[0]) <= 4:
+        if single_word(packets) and packet_target(packets[0]) in targets:
             return prefix, shorter, changed, image, packets
-    raise RuntimeError("no single-word tile change found")
+    raise RuntimeError(f"no single-word change found in tile {tile}")
+
+
+def line_update(rng, prefixes, tables, formats=None, seed=0, tries=100):
+    """Give new results to every route of one result line, so that each of its slots changes"""
+    owners = {}
+    for prefix in prefixes:
+        owners.setdefault(prefix.result, []).append(prefix)
+    lines = [number for number, line in enumerate(tables.results) if line]
+    for _ in range(tries):
+        line = tables.results[rng.choice(lines)]
+        values = {field(line, 32 * slot, 32) for slot in range(model.RESULTS_PER_LINE)} - {0}
+        routes = [prefix for value in values for prefix in owners.get(value, []) if prefix.length < 40]
+        if len(routes) < 2:
+            continue
+        fresh = [prefix._replace(result=random_result(rng)) for prefix in routes]
+        changed = sorted([prefix for prefix in prefixes if prefix not in routes] + fresh)
+        image = model.compile_tables(changed, formats, seed)
+        packets = model.write_packets(image, tables)
+        if single_word(packets, model.TARGET_RESULT):
+            return routes, changed, image, packets
+    raise RuntimeError("no result line found that changes as one word")
+
+
+def leaf_update(rng, prefixes, tables, formats=None, seed=0, tries=100):
+    """Give new results to the routes of one leaf line, for a change of one leaf word"""
+    lines = {}
+    for prefix in prefixes:
+        if prefix.length >= 40:
+            lines.setdefault(prefix.value >> 24, []).append(prefix)
+    for _ in range(tries):
+        routes = lines[rng.choice(sorted(lines))]
+        routes = rng.sample(routes, min(len(routes), 2))
+        fresh = [prefix._replace(result=random_result(rng)) for prefix in routes]
+        changed = sorted([prefix for prefix in prefixes if prefix not in routes] + fresh)
+        image = model.compile_tables(changed, formats, seed)
+        packets = model.write_packets(image, tables)
+        if single_word(packets, model.TARGET_LEAF):
+            return routes, changed, image, packets
+    raise RuntimeError("no leaf word found that changes alone")
 
 
 def in_results(prefix):
@@ -403,9 +492,12 @@ def stream(case, keys, gap_chance=0.0):
 def case_workload(folder):
     case = Case("workload", 11)
     rng = case.rng
-    routes = workload_routes(rng, roots=12, sites=3, lines=5, per_line=(12, 16))
+    routes = workload_routes(rng, roots=10, sites=3, lines=4, per_line=(14, 16))
+    fanout_routes(routes, rng, rng.choice(sorted({value >> 52 for value, _ in routes})))
     prefixes = as_prefixes(routes)
     tables = model.compile_tables(prefixes)
+    counts = model.format_counts(tables)
+    assert counts[1]["bitmap"] and counts[2]["dense"], "the workload must reach every decoder"
     used = roots_of(prefixes)
     empty = free_roots(rng, used, 4)
 
@@ -420,17 +512,17 @@ def case_workload(folder):
     case.idle(40)
     case.label("sustained")
     case.window(1)
-    for key in keys_for(rng, prefixes, 4000, [index for index in used], empty):
+    for key in keys_for(rng, prefixes, 3000, used, empty):
         case.lookup(key)
     case.window(0)
     case.label("drain")
-    case.write(folder, "workload")
+    case.write(folder)
 
 
 def formats_routes(rng):
     """Routes in every stage, at most 20 entries to a node, on a few root indices"""
     routes = {}
-    indices = rng.sample(range(1, model.ROOT_ENTRIES), 6)
+    indices = rng.sample(range(1, model.ROOT_ENTRIES), 4)
     for index in indices:
         top = index << 52
         for _ in range(3):
@@ -497,30 +589,102 @@ def check_review_skip(tables, slash45):
     raise RuntimeError("the review's skip case did not compile to a 21-bit tile-1 skip path")
 
 
-def chain_routes(rng, indices):
-    """Single paths from the root to a leaf line, with at most one result a tile, on the path"""
+def leaf_routes(routes, rng, path, count):
+    line = truncate(path, 40)
+    for _ in range(count):
+        add_route(routes, rng, line | rng.getrandbits(24), rng.randrange(40, 65))
+
+
+def skip_sweep_routes(rng, indices):
+    """Skip paths that start in every tile, with their result at many lengths along the path"""
     routes = {}
-    for index in indices:
+    paths = []
+    groups = [
+        (0, (13, 16, 19, 23, 26, 30, 34, 39)),
+        (1, (19, 20, 22, 24, 25, 27, 29, 31, 32, 34, 36, 37, 39)),
+        (2, (26, 27, 29, 31, 32, 34, 36, 39)),
+        (3, (33, 34, 35, 36, 37, 38, 39)),
+    ]
+    spare = iter(indices)
+    for tile, lengths in groups:
+        # the paths part in the tile before the skip
+        stem_bits = model.STRIDE * max(tile - 1, 0)
+        low_bits = 52 - stem_bits - model.STRIDE
+        if tile:
+            stem = (next(spare) << 52) | (rng.getrandbits(stem_bits) << (52 - stem_bits))
+            chunks = rng.sample(range(model.CHUNKS), len(lengths))
+        for number, length in enumerate(lengths):
+            if tile:
+                path = stem | (chunks[number] << low_bits) | rng.getrandbits(low_bits)
+            else:
+                path = (next(spare) << 52) | rng.getrandbits(52)
+            add_route(routes, rng, path, length)
+            leaf_routes(routes, rng, path, 2)
+            paths.append(path)
+    return routes, paths
+
+
+def skip_chain_routes(rng, indices):
+    """Single paths whose nodes hold one result each, at every relative length across the paths"""
+    routes = {}
+    paths = []
+    for number, index in enumerate(indices):
         path = (index << 52) | rng.getrandbits(52)
         for tile in range(model.TILES):
-            if rng.random() < 0.7:
-                start = model.tile_start(tile)
-                add_route(routes, rng, path, start + rng.randrange(0 if tile else 1, model.STRIDE))
-        line = truncate(path, 40)
-        for _ in range(rng.randrange(2, 7)):
-            add_route(routes, rng, line | rng.getrandbits(24), rng.randrange(40, 65))
-    return routes
+            relative = (number + tile) % (model.STRIDE + 1)
+            if relative < model.STRIDE:
+                add_route(routes, rng, path, model.tile_start(tile) + relative)
+        leaf_routes(routes, rng, path, rng.randrange(2, 5))
+        paths.append(path)
+    return routes, paths
 
 
-def chain_keys(rng, prefixes):
+def path_keys(rng, routes, paths):
+    """Keys along each path, and keys that leave it at every bit of the tiles"""
     keys = []
-    for prefix in prefixes:
-        keys += probe_keys(rng, prefix)
-        if prefix.length >= 40:
-            # leave the path inside every tile
-            for tile in range(model.TILES):
-                bit = model.KEY_BITS - model.tile_start(tile) - 1 - rng.randrange(model.STRIDE)
-                keys.append((prefix.value | rng.getrandbits(24)) ^ (1 << bit))
+    for path in paths:
+        leaf = [value for value, length in routes if length >= 40 and value >> 24 == path >> 24]
+        key = rng.choice(leaf) | rng.getrandbits(16)
+        keys.append(key)
+        keys += [key ^ (1 << bit) for bit in range(24, 52)]
+    return keys
+
+
+def decoder_sweep_routes(rng, indices):
+    """In every tile, a bitmap node with many results and sparse children, and a dense node"""
+    routes = {}
+    nodes = []
+    spare = iter(indices)
+    for tile in range(model.TILES):
+        start = model.tile_start(tile)
+        below = model.KEY_BITS - start - model.STRIDE
+        for form in ("bitmap", "dense"):
+            stem = truncate((next(spare) << 52) | rng.getrandbits(52), start)
+            results = 30 if form == "bitmap" else 10
+            for _ in range(results):
+                add_route(routes, rng, stem | rng.getrandbits(64 - start), start + rng.randrange(1 if tile == 0 else 0, 7))
+            if form == "bitmap":
+                children = rng.sample(range(model.CHUNKS), 6 if tile == 3 else 12)
+            else:
+                span = 20 if tile == 3 else 40
+                low = rng.randrange(0, model.CHUNKS - span)
+                children = rng.sample(range(low, low + span), span * 6 // 10)
+            for child in children:
+                path = stem | (child << below) | rng.getrandbits(below)
+                if tile < 3:
+                    add_route(routes, rng, path, start + model.STRIDE + rng.randrange(0, model.STRIDE))
+                else:
+                    leaf_routes(routes, rng, path, 1)
+            nodes.append((tile, stem))
+    return routes, nodes
+
+
+def chunk_keys(rng, nodes):
+    """A key under every chunk of every node"""
+    keys = []
+    for tile, stem in nodes:
+        below = model.KEY_BITS - model.tile_start(tile) - model.STRIDE
+        keys += [stem | (chunk << below) | rng.getrandbits(below) for chunk in range(model.CHUNKS)]
     return keys
 
 
@@ -536,38 +700,47 @@ def case_formats(folder):
     routes[(wide << 52, 10)] = random_result(rng)
     prefixes = as_prefixes(routes)
 
-    chain_indices = free_roots(rng, set(roots_of(prefixes)), 4)
-    chains = as_prefixes(chain_routes(rng, chain_indices))
+    taken = set(roots_of(prefixes))
+    sweep_indices = free_roots(rng, taken, 19)
+    skip_routes, skip_paths = skip_sweep_routes(rng, sweep_indices[:11])
+    decoder_routes, decoder_nodes = decoder_sweep_routes(rng, sweep_indices[11:])
+    sweep = as_prefixes({**skip_routes, **decoder_routes})
+    taken |= set(sweep_indices)
+    chain_routes, chain_paths = skip_chain_routes(rng, free_roots(rng, taken, 8))
+    chains = as_prefixes(chain_routes)
 
+    # Spread the lines over both banks with the allocator's seed
     images = [
-        ("natural", None, prefixes),
-        ("dense", {tile: "dense" for tile in range(4)}, prefixes),
-        ("bitmap", {tile: "bitmap" for tile in range(4)}, prefixes),
-        ("keylist", {tile: "keylist" for tile in range(4)}, prefixes),
-        ("skip chains", None, chains),
-        ("skip", {tile: "skip" for tile in range(4)}, chains),
+        ("natural", None, prefixes, 1),
+        ("dense", {tile: "dense" for tile in range(4)}, prefixes, 0),
+        ("bitmap", {tile: "bitmap" for tile in range(4)}, prefixes, 0),
+        ("keylist", {tile: "keylist" for tile in range(4)}, prefixes, 0),
+        ("sweep", None, sweep, 5),
+        ("skip", {tile: "skip" for tile in range(4)}, chains, 0),
     ]
     compiled = []
-    for name, formats, routes_used in images:
-        tables = model.compile_tables(routes_used, formats)
+    for name, formats, routes_used, seed in images:
+        tables = model.compile_tables(routes_used, formats, seed)
         counts = model.format_counts(tables)
-        if formats:
-            wanted = formats[0]
+        wanted = [formats[0]] if formats else ["dense", "bitmap", "skip"] if routes_used is sweep else []
+        for form in wanted:
             for tile in range(model.TILES):
-                assert counts[tile][wanted] > 0, f"{name}: no {wanted} node in tile {tile}"
+                assert counts[tile][form] > 0, f"{name}: no {form} node in tile {tile}"
         compiled.append((name, tables, routes_used))
         print(f"formats: {name} image {counts}")
     check_review_skip(compiled[0][1], slash45)
 
-    used = roots_of(prefixes) + roots_of(chains)
+    used = roots_of(prefixes) + roots_of(sweep) + roots_of(chains)
     empty = free_roots(rng, set(used), 3)
     plans = []
     for name, tables, routes_used in compiled:
         keys = []
         for prefix in routes_used:
             keys += probe_keys(rng, prefix)
-        if routes_used is chains:
-            keys += chain_keys(rng, chains)
+        if routes_used is sweep:
+            keys += path_keys(rng, skip_routes, skip_paths) + chunk_keys(rng, decoder_nodes)
+        elif routes_used is chains:
+            keys += path_keys(rng, chain_routes, chain_paths)
         else:
             keys.append(review_key)
             keys += list(skip_keys.values())
@@ -575,20 +748,19 @@ def case_formats(folder):
         keys += [(index << 52) | rng.getrandbits(52) for index in roots_of(routes_used) if rng.random() < 0.5]
         rng.shuffle(keys)
         plans.append((name, tables, routes_used, keys))
-    probed = {root_index(key) for plan in plans for key in plan[3]}
-
     case.idle(4)
     case.reset(20, 800)
     case.idle(2)
     case.label("load tables")
-    case.load([tables for _, tables, _ in compiled], sorted(probed))
+    first = plans[0]
+    case.load([first[1]], sorted({root_index(key) for key in first[3]}))
+    case.prefixes = first[2]
 
-    previous = compiled[0][1]
-    case.prefixes = compiled[0][2]
+    previous = first[1]
     for number, (name, tables, routes_used, keys) in enumerate(plans):
         case.label(name[:16])
         if number:
-            case.update(tables, previous, routes_used)
+            case.update(tables, previous, routes_used, sorted({root_index(key) for key in keys}))
         previous = tables
         case.idle(3)
         for key in keys:
@@ -605,7 +777,7 @@ def case_formats(folder):
     for key in skip_keys.values():
         case.lookup(key)
     case.label("end")
-    case.write(folder, "formats")
+    case.write(folder)
 
 
 def case_interleave(folder):
@@ -691,16 +863,10 @@ def case_interleave(folder):
 
     # two writes to one word, both complete: the later wins
     case.label("two writes")
-    slot = None
-    for candidate in range(model.RESULTS_PER_LINE):
-        line = 0
-        for word in result_packets:
-            line |= field(word, 0, 64) << (64 * packet_part(word))
-        value = field(line, 32 * candidate, 32)
-        if value == result_new.result:
-            slot = candidate
-            break
-    assert slot is not None
+    line = 0
+    for word in result_packets:
+        line |= field(word, 0, 64) << (64 * packet_part(word))
+    slot = next(number for number in range(model.RESULTS_PER_LINE) if field(line, 32 * number, 32) == result_new.result)
     garbage_value = random_result(rng)
     garbage_line = line & ~(0xFFFFFFFF << (32 * slot)) | (garbage_value << (32 * slot))
     address = packet_address(result_packets[0])
@@ -787,7 +953,7 @@ def case_interleave(folder):
         case.lookup(key)
 
     case.label("end")
-    case.write(folder, "interleave")
+    case.write(folder)
 
 
 def case_idle(folder):
@@ -824,7 +990,7 @@ def case_idle(folder):
     case.lookup(probe_keys(rng, rng.choice(prefixes))[0])
     case.idle(200)
     case.label("end")
-    case.write(folder, "idle")
+    case.write(folder)
 
 
 def case_reset_traffic(folder):
@@ -899,7 +1065,7 @@ def case_reset_traffic(folder):
     used4 = roots_of(set4)
     stream(case, keys_for(rng, set4, 300, used4, empty), 0.05)
     case.label("end")
-    case.write(folder, "reset_traffic")
+    case.write(folder)
 
 
 def case_reset_pulse(folder):
@@ -925,6 +1091,15 @@ def case_reset_pulse(folder):
         stream(case, keys[50:])
         case.idle(rng.randrange(5, 30))
 
+    case.label("reset when idle")
+    case.idle(200)
+    case.reset(20, 300)
+    stream(case, keys_for(rng, case.prefixes, 20, used))
+    case.idle(200)
+    case.reset(40, 20)
+    case.idle(rng.randrange(1, 6))
+    stream(case, keys_for(rng, case.prefixes, 20, used))
+
     case.label("pulse and writes")
     probe = probe_keys(rng, old1)[0]
     stream(case, keys_for(rng, prefixes, 30, used))
@@ -938,97 +1113,153 @@ def case_reset_pulse(folder):
     case.prefixes = set1
     stream(case, [probe] + keys_for(rng, set1, 100, used))
     case.label("end")
-    case.write(folder, "reset_pulse")
+    case.write(folder)
+
+
+# Edge of each target's memory access, counted from the edge that accepts the
+# write, as the plan's stage table gives it: a write commits when this edge
+# comes no later than one edge after the reset edge R.
+MEMORY_EDGE = {0: 1, 1: 5, 2: 11, 3: 17, 4: 23, 5: 29, 6: 34}
+
+
+def tile_routes(routes, rng, indices):
+    """Routes at every relative length of every tile, so that each tile has words to change"""
+    for index in indices:
+        path = (index << 52) | rng.getrandbits(52)
+        for tile in range(model.TILES):
+            for relative in range(2, model.STRIDE):
+                add_route(routes, rng, path, model.tile_start(tile) + relative)
+        leaf_routes(routes, rng, path, 3)
+
+
+def depth_events(words, late):
+    """Place every word's last part so that its memory access falls late edges after R + 1"""
+    events = []
+    for packets in words:
+        target = packet_target(packets[0])
+        last = 1 + late - MEMORY_EDGE[target]
+        for number, word in enumerate(packets):
+            events.append((last - len(packets) + 1 + number, word))
+    return events
+
+
+def word_at(tables, target, address):
+    if target == model.TARGET_ROOT:
+        return tables.root[address]
+    if target == model.TARGET_RESULT:
+        return tables.results[address]
+    if target == model.TARGET_LEAF:
+        return field(tables.leaf[address >> 3], model.WORD_BITS * (address & 7), model.WORD_BITS)
+    line = tables.tiles[target - model.TARGET_TILE0][address >> 2]
+    return field(line, model.WORD_BITS * (address & 3), model.WORD_BITS)
 
 
 def case_split_write(folder):
     case = Case("split_write", 17)
     rng = case.rng
-    formats = {1: "keylist", 2: "bitmap", 3: "dense"}
-    prefixes, used = small_set(rng, roots=4)
-    tables = model.compile_tables(prefixes, formats)
-    result_old, _, result_set, result_image, result_packets = \
-        result_update(rng, prefixes, tables, in_results, model.TARGET_RESULT, formats)
-    leaf_old, _, leaf_set, leaf_image, leaf_packets = \
-        result_update(rng, prefixes, tables, in_leaf, model.TARGET_LEAF, formats)
-    tile_old, tile_new, tile_set, tile_image, tile_packets = tile_update(rng, prefixes, tables, formats)
-    start(case, [tables, result_image, leaf_image, tile_image], prefixes)
+    formats = {1: "keylist", 2: "bitmap"}
+    routes = workload_routes(rng, roots=3, sites=2, lines=2, per_line=(4, 10))
+    indices = free_roots(rng, set(roots_of(as_prefixes(routes))), 4)
+    tile_routes(routes, rng, indices[:2])
+    short_index, copy_index = indices[2:]
+    routes[(short_index << 52, 12)] = random_result(rng)
+    base = as_prefixes(routes)
+    base_image = model.compile_tables(base, formats)
+    used = roots_of(base)
+
+    # one word of every target, changed one after another
+    line_routes, after_line, image, line_packets = line_update(rng, base, base_image, formats)
+    line_image = image
+    leaf_changed, current, image, leaf_packets = leaf_update(rng, after_line, image, formats)
+    words = [line_packets, leaf_packets]
+    probes = [key for prefix in line_routes + leaf_changed for key in probe_keys(rng, prefix)]
+    tile_changes = []
+    for tile in range(model.TILES):
+        old, new, current, image, packets = tile_update(rng, current, image, formats, tile=tile)
+        words.append(packets)
+        tile_changes.append((old, new))
+        probes += probe_keys(rng, old) + probe_keys(rng, new)
+    changed_image = image
+
+    # a root entry that copies the result-only entry of a /12
+    short_route = next(prefix for prefix in current if prefix.length == 12 and prefix.value >> 52 == short_index)
+    root_new = model.write_packet(model.TARGET_ROOT, copy_index, 0, base_image.root[short_index])
+    root_old = model.write_packet(model.TARGET_ROOT, copy_index, 0, 0)
+    changed = sorted(current + [short_route._replace(value=copy_index << 52)])
+    probes += [(index << 52) | rng.getrandbits(52) for index in (short_index, copy_index) for _ in range(2)]
+
+    start(case, [base_image, changed_image], base, sorted({root_index(key) for key in probes} | {copy_index}))
     case.idle(50)
 
-    result_keys = probe_keys(rng, result_old)
-    leaf_keys = probe_keys(rng, leaf_old)
-    tile_keys = probe_keys(rng, tile_old) + probe_keys(rng, tile_new)
-    every = result_keys + leaf_keys + tile_keys
-
     case.label("split by reset")
-    stream(case, every)
-    case.send(result_packets[:3])
-    case.request(tile_packets[0])
+    tile_word = words[3]
+    stream(case, probes)
+    case.send(line_packets[:3])
+    case.request(tile_word[0])
     case.idle(50)
     case.reset(20, 400)
     case.idle(2)
-    case.request(result_packets[3])
-    case.request(tile_packets[1])
-    stream(case, every)
+    case.request(line_packets[3])
+    case.request(tile_word[1])
+    stream(case, probes)
 
     case.label("part missing")
     case.request(leaf_packets[1])
-    case.send(result_packets[1:])
-    stream(case, every)
+    case.send(line_packets[1:])
+    stream(case, probes)
+    case.send(line_packets)
+    case.prefixes = after_line
+    stream(case, probes)
+    restore = model.write_packets(base_image, line_image)
+    assert single_word(restore, model.TARGET_RESULT)
+    case.send(restore[1:])
+    stream(case, probes)
+    case.send(restore)
+    case.prefixes = base
+    stream(case, probes)
 
     case.label("last part twice")
-    case.send(tile_packets)
-    case.prefixes = tile_set
-    stream(case, tile_keys)
-    case.request(model.write_packet(packet_target(tile_packets[1]), packet_address(tile_packets[1]), 1,
-                                    rng.getrandbits(64)))
-    stream(case, tile_keys)
-    case.send(model.write_packets(tables, tile_image))
-    case.prefixes = prefixes
-    stream(case, tile_keys)
+    old, new = tile_changes[1]
+    case.send(tile_word)
+    case.prefixes = sorted([prefix for prefix in base if prefix != old] + [new])
+    stream(case, probes)
+    target = packet_target(tile_word[1])
+    address = packet_address(tile_word[1])
+    case.request(model.write_packet(target, address, 1, rng.getrandbits(64)))
+    stream(case, probes)
+    case.send(word_packets(target, address, word_at(base_image, target, address)))
+    case.prefixes = base
+    stream(case, probes)
 
-    case.label("lost result")
+    case.label("depth, lost")
     case.idle(50)
-    stream(case, keys_for(rng, prefixes, 10, used))
-    case.send(result_packets)
-    case.reset(25, 600)
+    events = depth_events(words, 1) + [(1, root_new)]
+    assert len({edge for edge, _ in events}) == len(events)
+    case.timed_reset(events, 30, 500)
     case.idle(2)
-    for key in result_keys:
-        case.lookup(key, prefixes)
-    case.resend()
-    case.prefixes = result_set
-    stream(case, every)
-    case.send(model.write_packets(tables, result_image))
-    case.prefixes = prefixes
-    case.idle(50)
+    for key in probes:
+        case.lookup(key, base)
+    print(f"split_write: {case.resend()} packets repeated after the lost writes")
+    case.prefixes = changed
+    stream(case, probes)
 
-    case.label("lost leaf")
-    stream(case, keys_for(rng, prefixes, 10, used))
-    case.request(leaf_packets[0])
-    case.reset(35, 900)
-    case.request(leaf_packets[1])
-    case.idle(1)
-    for key in leaf_keys:
-        case.lookup(key, prefixes)
-    case.resend()
-    case.prefixes = leaf_set
-    stream(case, every)
-    case.send(model.write_packets(tables, leaf_image))
-    case.prefixes = prefixes
+    case.label("depth, kept")
     case.idle(50)
-
-    case.label("lost tile")
-    stream(case, keys_for(rng, prefixes, 10, used))
-    case.send(tile_packets)
-    case.reset(10, 700)
+    revert = model.write_packets(base_image, changed_image)
+    revert_words = [[word for word in revert if packet_target(word) == target]
+                    for target in sorted({packet_target(word) for word in revert})]
+    assert len(revert_words) == 6 and all(single_word(word) for word in revert_words)
+    events = depth_events(revert_words, 0) + [(-1, root_old)]
+    assert len({edge for edge, _ in events}) == len(events)
+    case.timed_reset(events, 15, 700)
     case.idle(2)
-    for key in tile_keys:
-        case.lookup(key, prefixes)
+    for key in probes:
+        case.lookup(key, base)
     case.resend()
-    case.prefixes = tile_set
-    stream(case, every + keys_for(rng, tile_set, 40, used))
+    case.prefixes = base
+    stream(case, probes + keys_for(rng, base, 40, used))
     case.label("end")
-    case.write(folder, "split_write")
+    case.write(folder)
 
 
 def case_opcodes(folder):
@@ -1036,19 +1267,15 @@ def case_opcodes(folder):
     rng = case.rng
     prefixes, used = small_set(rng, roots=4)
     tables = model.compile_tables(prefixes)
-    result_old, _, result_set, result_image, result_packets = \
-        result_update(rng, prefixes, tables, in_results, model.TARGET_RESULT)
-    leaf_old, _, leaf_set, leaf_image, leaf_packets = \
-        result_update(rng, prefixes, tables, in_leaf, model.TARGET_LEAF)
+    line_routes, result_set, result_image, result_packets = line_update(rng, prefixes, tables)
+    leaf_routes_changed, _, leaf_image, leaf_packets = leaf_update(rng, prefixes, tables)
     tile_old, tile_new, tile_set, tile_image, tile_packets = tile_update(rng, prefixes, tables, None)
-    short = [item for item in prefixes if item.length <= 12]
-    start(case, [tables, result_image, leaf_image, tile_image], prefixes)
-    case.idle(20)
 
-    keys = probe_keys(rng, result_old) + probe_keys(rng, leaf_old) + probe_keys(rng, tile_old)
-    keys += probe_keys(rng, tile_new) + keys_for(rng, prefixes, 10, used)
-    root_keys = [(index << 52) | rng.getrandbits(52) for index in used[:4]]
-    keys += root_keys
+    keys = [key for prefix in line_routes + leaf_routes_changed + [tile_old, tile_new] for key in probe_keys(rng, prefix)]
+    keys += keys_for(rng, prefixes, 10, used)
+    keys += [(index << 52) | rng.getrandbits(52) for index in used[:4]]
+    start(case, [tables, result_image, leaf_image, tile_image], prefixes, sorted({root_index(key) for key in keys}))
+    case.idle(20)
     stream(case, keys)
 
     def with_opcode(word, opcode):
@@ -1093,17 +1320,13 @@ def case_opcodes(folder):
 
     case.label("reserved bits")
     for key in keys[:20]:
-        word = model.lookup_packet(key, rng.getrandbits(24)) | (rng.getrandbits(37) << 88)
-        hit, result = model.linear_lookup(case.prefixes, key)
-        case.expected.append(model.result_word((word >> 64) & 0xFFFFFF, hit, result))
-        case.lookup_edges.append(case.request(word))
+        case.lookup(key, reserved=rng.getrandbits(37))
     reserved = [word | (rng.getrandbits(44) << 81) for word in result_packets]
     case.send(reserved)
     case.prefixes = result_set
     stream(case, keys)
-    print(f"opcodes: {len(short)} root-only routes")
     case.label("end")
-    case.write(folder, "opcodes")
+    case.write(folder)
 
 
 def mutate_routes(rng, prefixes, used):
@@ -1112,7 +1335,7 @@ def mutate_routes(rng, prefixes, used):
         del routes[key]
     for key in rng.sample(sorted(routes), len(routes) // 8):
         routes[key] = random_result(rng)
-    extra = workload_routes(rng, roots=2, sites=1, lines=2, per_line=(3, 8))
+    extra = workload_routes(rng, roots=1, sites=1, lines=2, per_line=(3, 8))
     for key, value in extra.items():
         routes.setdefault(key, value)
     for index in rng.sample(used, 2):
@@ -1133,9 +1356,9 @@ def ignored_packet(rng):
 
 
 def case_random(folder, seed):
-    case = Case("random", 100 + seed)
+    case = Case(f"random_seed{seed}", 100 + seed)
     rng = case.rng
-    set_a, used_a = small_set(rng, roots=6)
+    set_a, used_a = small_set(rng, roots=4)
     set_b = mutate_routes(rng, set_a, used_a)
     seeds = {"a": seed * 16 + 1, "b": seed * 16 + 2}
     images = {"a": model.compile_tables(set_a, None, seeds["a"]), "b": model.compile_tables(set_b, None, seeds["b"])}
@@ -1146,13 +1369,14 @@ def case_random(folder, seed):
     current = "a"
     image = images["a"]
     case.idle(rng.randrange(1, 40))
+    case.label("traffic")
 
     switches = 0
     resets = 0
-    cycles = case.edge + 3500
+    cycles = case.edge + 4000
     while case.edge < cycles:
         action = rng.choices(["lookups", "idle", "ignored", "result", "switch", "reset"],
-                             [40, 12, 8, 10, 3 if switches < 2 else 0, 2 if resets < 1 else 0])[0]
+                             [50, 12, 8, 10, 3 if switches < 2 else 0, 2 if resets < 1 else 0])[0]
         if action == "lookups":
             stream(case, keys_for(rng, case.prefixes, rng.randrange(1, 60), used, empty), rng.choice((0.0, 0.1, 0.4)))
         elif action == "idle":
@@ -1179,7 +1403,7 @@ def case_random(folder, seed):
         elif action == "switch":
             following = "b" if current == "a" else "a"
             case.label(f"switch to {following}")
-            count = case.update(images[following], image, sets[following], (0, 0, 0, 1, 2))
+            count = case.update(images[following], image, sets[following], gap_choices=(0, 0, 0, 1, 2))
             current = following
             image = images[current]
             switches += 1
@@ -1187,16 +1411,17 @@ def case_random(folder, seed):
         elif action == "reset":
             case.label("reset")
             offset = rng.randrange(5, 45)
-            width = rng.choice((rng.randrange(5, 50 - offset + 45), 100 * rng.randrange(1, 6) + 50 - offset))
-            if (offset + width - 50) >= 0 and not 10 <= (offset + width - 50) % 100 <= 90:
-                width += 30
+            if rng.random() < 0.4:
+                width = rng.randrange(5, 50 - offset)
+            else:
+                width = 100 * rng.randrange(0, 6) + rng.randrange(60, 140) - offset
             case.reset(offset, width)
             case.lookup(keys_for(rng, case.prefixes, 1, used)[0])
             case.lookup(keys_for(rng, case.prefixes, 1, used)[0])
             case.resend()
             resets += 1
     case.label("end")
-    case.write(folder, f"random_seed{seed}")
+    case.write(folder)
 
 
 def main():
