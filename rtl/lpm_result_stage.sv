@@ -55,7 +55,8 @@ module lpm_result_stage
   logic [1:0]                   ram_macro;
   logic [2:0]                   ram_word;
 
-  logic [255:0]                 line_data;
+  logic [31:0]                  macro_word [MACROS];
+  logic [31:0]                  table_word;
   logic                         word_valid;
   logic [23:0]                  word_handle;
   logic                         word_leaf_hit;
@@ -202,8 +203,14 @@ module lpm_result_stage
     end
   end
 
-  // select macro and word
-  assign line_data = macro_data[ram_macro];
+  // Select the word inside each macro before the macro, so that only 32 bits of each macro leave its pair channel.
+  always_comb begin
+    for (int index = 0; index < MACROS; index++) begin
+      macro_word[index] = macro_data[index][ram_word*32 +: 32];
+    end
+  end
+
+  assign table_word = macro_word[ram_macro];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -226,7 +233,7 @@ module lpm_result_stage
       word_leaf_hit <= ram_leaf_hit;
       word_leaf_result <= ram_leaf_result;
       word_best_valid <= ram_best_valid && !ram_leaf_hit;
-      word_result <= ram_leaf_hit || !ram_best_valid ? '0 : line_data[ram_word*32 +: 32];
+      word_result <= ram_leaf_hit || !ram_best_valid ? '0 : table_word;
     end
   end
 
