@@ -32,8 +32,12 @@ rising edge after ``rst_n`` falls, however short the low pulse is.
 
 * Transfers on edges *R* and *R* + 1 are accepted and then dropped.
   ``req_ready`` is low from edge *R* + 1 on.
-* Every flop outside the reset synchronizer is cleared on edge *R* + 2 and on
-  every later edge until the reset is released.
+* Every flop outside the reset synchronizer takes its reset value on edge
+  *R* + 2 and on every later edge until the reset is released. Valid bits,
+  staging present bits and ``res_data`` are cleared. The partition clock
+  gates are held open, so that the partitions see the reset.
+* A write accepted on edge *R* or *R* + 1 commits nothing, whatever its
+  target.
 * Results loaded on edges up to *R* + 1 are delivered normally, and
   ``res_valid`` is low from edge *R* + 2 on. A lookup accepted on edge *n*
   therefore returns its result when *n* + 36 ≤ *R* + 1, and is dropped
@@ -101,7 +105,12 @@ Top-level ports
 A transfer takes place on a rising edge at which ``req_valid`` and
 ``req_ready`` are both high. ``req_ready`` never depends on ``req_valid``.
 The result stream has no back-pressure, so the resolver must take a result in
-every cycle in which ``res_valid`` is high.
+every cycle in which ``res_valid`` is high. ``res_data`` holds the last
+result while ``res_valid`` is low, and you must not read it then.
+
+In test mode (``test_mode`` high) the reset synchronizer and the reset
+pipeline are bypassed, so ``rst_n`` acts on the next edge. The reset timing
+above holds in mission mode only.
 
 Request packet
 --------------
@@ -540,7 +549,7 @@ partition's own clock branch.
    * - ``data``
      - 88
      - Lookup: handle in 87:64 and the key bits not yet consumed in 63:0,
-       aligned to bit 63 with zeros below. Write: stage count in 79:77,
+       aligned to bit 63 with zeros below. Write: zeros in 87:80, stage count in 79:77,
        address in 76:66, part in 65:64, data in 63:0
    * - ``node_valid``
      - 1
