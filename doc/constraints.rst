@@ -133,17 +133,17 @@ Drivers and loads
      - 4 fF
      - the neighbour's input buffer and about 20 um of wire at 0.17 fF/um
    * - ``lpm_tile``, ``lpm_leaf``
-     - every input but ``clk``
+     - every input, ``clk`` too
      - ``BUFx4_ASAP7_75t_R``
-     - the top's repeater or the sending partition's output buffer
+     - the top's repeater, the last buffer of the top's clock branch, or the
+       sending partition's output buffer
    * - ``lpm_tile``, ``lpm_leaf``
      - every output
      - 10 fF
      - about 50 um of M5 and the input of the top's first repeater
 
 The top must therefore place a repeater within about 50 um of every partition
-output. The partitions' ``clk`` has no driver, because the top's clock tree
-drives it.
+output.
 
 When the flow writes the partitions' timing views, it must set the
 environment variable ``LPM_TIMING_VIEWS``. The partition SDCs then leave out
