@@ -175,6 +175,18 @@ foreach inst $memories {
       }
     }
   }
+  # Rows cut back around the macro keep cells out as well as a halo does.
+  if {!$declared} {
+    set declared 1
+    foreach row [$block getRows] {
+      set area [$row getBBox]
+      if {[$area xMax] > [$box xMin] - $halo_x && [$area xMin] < [$box xMax] + $halo_x &&
+          [$area yMax] > [$box yMin] - $halo_y && [$area yMin] < [$box yMax] + $halo_y} {
+        set declared 0
+        break
+      }
+    }
+  }
   if {!$declared} {
     lappend missing [$inst getName]
   }
@@ -184,9 +196,9 @@ foreach inst $memories {
 if {[llength $memories] == 0 && $level ne "lpm_top"} {
   result FAIL keep_out "no memories found"
 } elseif {[llength $missing] > 0} {
-  result FAIL keep_out "[llength $missing] memories lack a halo of $macro_halo_x x $macro_halo_y um: [lrange $missing 0 3]"
+  result FAIL keep_out "[llength $missing] memories lack a keep-out of $macro_halo_x x $macro_halo_y um: [lrange $missing 0 3]"
 } else {
-  result PASS keep_out "[llength $memories] memories carry a halo of $macro_halo_x x $macro_halo_y um"
+  result PASS keep_out "[llength $memories] memories keep $macro_halo_x x $macro_halo_y um clear by halo, blockage or cut rows"
 }
 
 # Cells are judged against the keep-outs only once they are legalized, because global placement overlaps.
