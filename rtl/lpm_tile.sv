@@ -430,6 +430,7 @@ module lpm_tile
 
   // Select the decode of the line's format
   // A bitmap leaves its bases here, and its counts are added two stages on.
+  // Format none and the reserved codes keep the defaults, with no hit.
   always_comb begin
     decode_result_hit = 1'b0;
     decode_result = stage2_line[24:12];
@@ -460,8 +461,7 @@ module lpm_tile
         decode_child = skip_child;
         decode_child_pass = skip_child_pass;
       end
-      default: begin
-      end
+      default: ;
     endcase
   end
 
