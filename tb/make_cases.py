@@ -538,7 +538,37 @@ def formats_routes(rng):
                 line = truncate(site | rng.getrandbits(31), 40)
                 for _ in range(rng.randrange(3, 9)):
                     add_route(routes, rng, line | rng.getrandbits(24), rng.randrange(40, 65))
+    # nested results at every relative length in every tile, along one path
+    path = (indices[2] << 52) | rng.getrandbits(52)
+    for tile in range(model.TILES):
+        for relative in range(0 if tile else 1, model.STRIDE):
+            add_route(routes, rng, path, model.tile_start(tile) + relative)
+    leaf_routes(routes, rng, path, 3)
     return routes, indices
+
+
+def ladder_routes(rng, indices):
+    """Nodes that hold every result up to one relative length, for each length in every tile"""
+    routes = {}
+    keys = []
+    spare = iter(indices)
+    for tile in range(model.TILES):
+        start = model.tile_start(tile)
+        below = model.KEY_BITS - start - model.STRIDE
+        if tile:
+            stem = (next(spare) << 52) | (rng.getrandbits(model.STRIDE * (tile - 1)) << (52 - model.STRIDE * (tile - 1)))
+            chunks = rng.sample(range(model.CHUNKS), model.STRIDE)
+        for level in range(0 if tile else 1, model.STRIDE):
+            if tile:
+                node = stem | (chunks[level] << (52 - model.STRIDE * tile))
+            else:
+                node = next(spare) << 52
+            for length in range(0 if tile else 1, level + 1):
+                for value in range(1 << length):
+                    add_route(routes, rng, node | (value << (below + model.STRIDE - length)), start + length)
+            shift = below + model.STRIDE - level
+            keys += [node | (value << shift) | rng.getrandbits(shift) for value in range(1 << level)]
+    return routes, keys
 
 
 def review_keylist(routes, rng, index):
@@ -708,6 +738,9 @@ def case_formats(folder):
     taken |= set(sweep_indices)
     chain_routes, chain_paths = skip_chain_routes(rng, free_roots(rng, taken, 8))
     chains = as_prefixes(chain_routes)
+    taken |= set(roots_of(chains))
+    ladder, ladder_keys = ladder_routes(rng, free_roots(rng, taken, 9))
+    ladder = as_prefixes(ladder)
 
     # Spread the lines over both banks with the allocator's seed
     images = [
@@ -717,6 +750,7 @@ def case_formats(folder):
         ("keylist", {tile: "keylist" for tile in range(4)}, prefixes, 0),
         ("sweep", None, sweep, 5),
         ("skip", {tile: "skip" for tile in range(4)}, chains, 0),
+        ("bitmap ladder", {tile: "bitmap" for tile in range(4)}, ladder, 0),
     ]
     compiled = []
     for name, formats, routes_used, seed in images:
@@ -730,7 +764,7 @@ def case_formats(folder):
         print(f"formats: {name} image {counts}")
     check_review_skip(compiled[0][1], slash45)
 
-    used = roots_of(prefixes) + roots_of(sweep) + roots_of(chains)
+    used = roots_of(prefixes) + roots_of(sweep) + roots_of(chains) + roots_of(ladder)
     empty = free_roots(rng, set(used), 3)
     plans = []
     for name, tables, routes_used in compiled:
@@ -741,6 +775,8 @@ def case_formats(folder):
             keys += path_keys(rng, skip_routes, skip_paths) + chunk_keys(rng, decoder_nodes)
         elif routes_used is chains:
             keys += path_keys(rng, chain_routes, chain_paths)
+        elif routes_used is ladder:
+            keys = ladder_keys + [key for prefix in rng.sample(ladder, 100) for key in probe_keys(rng, prefix)]
         else:
             keys.append(review_key)
             keys += list(skip_keys.values())
