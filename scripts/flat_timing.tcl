@@ -1,0 +1,249 @@
+# Flat timing across the hierarchy
+
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set check [expr {[info exists check] ? $check : "flat_timing"}]
+
+proc give_up {message} {
+  puts "$::check: $message"
+  puts "FAIL $::check $::mode $::corner: $message"
+  exit 1
+}
+
+if {$corner ni {slow fast}} {
+  give_up "CORNER must be slow or fast"
+}
+if {$mode ni {func shift}} {
+  give_up "MODE must be func or shift"
+}
+set process [dict get {slow SS fast FF} $corner]
+set out build/checks/$check/${mode}_$corner
+file mkdir $out
+puts "$check: mode $mode, $corner corner"
+
+# Each level's final netlist and parasitics come from its own sign-off run,
+# unless the environment names others. A partition's SPEF is read once per
+# instance.
+set instances [dict create lpm_top {} lpm_tile {u_tile0 u_tile1 u_tile2 u_tile3} lpm_leaf {u_leaf}]
+set netlists {}
+set spefs {}
+set missing {}
+dict for {level copies} $instances {
+  set name [string toupper [string range $level 4 end]]
+  set netlist build/signoff/$level/layout/final.v
+  if {[info exists ::env(NETLIST_$name)]} {
+    set netlist $::env(NETLIST_$name)
+  }
+  set spef build/signoff/$level/parasitics/$process.spef
+  if {[info exists ::env(SPEF_$name)]} {
+    set spef [string map [list %CORNER% $process] $::env(SPEF_$name)]
+  }
+  foreach file [list $netlist $spef] {
+    if {![file readable $file]} {
+      lappend missing $file
+    }
+  }
+  lappend netlists $netlist
+  dict set spefs $level $spef
+}
+if {[llength $missing] > 0} {
+  give_up "missing [join $missing {, }]"
+}
+
+# Read the corner's Liberty, every Vt, and the memories' typical views
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_msg 1212
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_211120 OA_211120 SIMPLE_211120 INVBUF_220122 SEQ_220123} {
+    lassign [split $group _] kind date
+    set lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${kind}_${vt}_${process}_nldm_${date}.lib*]
+    if {[llength $lib] != 1} {
+      give_up "no single Liberty file for $kind $vt $process"
+    }
+    read_liberty [lindex $lib 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeram7_2048x39} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Link the levels
+foreach netlist $netlists {
+  puts "$check: reading $netlist"
+  if {[catch {read_verilog $netlist} message]} {
+    give_up "$netlist: $message"
+  }
+}
+if {[catch {link_design lpm_top} message]} {
+  give_up "lpm_top does not link: $message"
+}
+
+# read parasitics
+dict for {level copies} $instances {
+  set spef [dict get $spefs $level]
+  if {$copies eq {}} {
+    puts "$check: reading $spef"
+    if {[catch {read_spef $spef} message]} {
+      give_up "$spef: $message"
+    }
+  }
+  foreach instance $copies {
+    puts "$check: reading $spef for $instance"
+    if {[catch {read_spef -path $instance $spef} message]} {
+      give_up "$spef for $instance: $message"
+    }
+  }
+}
+report_parasitic_annotation > $out/annotation.rpt
+set annotation [exec cat $out/annotation.rpt]
+if {[regexp {Not annotated nets\s*(\d+)} $annotation -> unannotated] && $unannotated > 0} {
+  puts "$check: $unannotated nets without parasitics, see $out/annotation.rpt"
+}
+
+# The constraints propagate the clock once this is set.
+set ::clock_tree_built 1
+if {[catch {read_sdc constraints/lpm_top_$mode.sdc} message]} {
+  give_up "constraints/lpm_top_$mode.sdc: $message"
+}
+
+# The clock report stops here and measures the tree itself.
+if {$check ne "flat_timing"} {
+  return
+}
+
+set failed {}
+
+# setup and hold
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $out/hold.rpt
+foreach {kind wns tns} [list setup $setup_wns $setup_tns hold $hold_wns $hold_tns] {
+  if {$wns eq "" || abs($wns) > 1e6} {
+    give_up "no $kind path was timed"
+  }
+  set status [expr {$wns >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%-4s %-18s WNS %.1f ps, TNS %.1f ps" $status $kind $wns $tns]
+  if {$wns < 0} {
+    lappend failed $kind
+  }
+}
+
+# Port budgets of the partitions, as the partition SDCs state them, in ps
+# from the mean clock arrival of the partition's own registers. An output
+# must change no sooner than its minimum budget plus the hold uncertainty,
+# and settle before the period less its maximum budget and the setup
+# uncertainty. scan_en and test_mode are held by case analysis and not timed.
+set period [dict get {func 1000.0 shift 10000.0} $mode]
+set scan_budget [dict get {func 550.0 shift 5000.0} $mode]
+set scan_out_budget [dict get {func 780.0 shift 5000.0} $mode]
+set windows [dict create \
+  in_* [list input -115.0 550.0] \
+  rst_n [list input -115.0 550.0] \
+  scan_in [list input -115.0 $scan_budget] \
+  out_* [list output [expr {20.0 + 10.0}] [expr {$period - 780.0 - 30.0}]] \
+  scan_out [list output [expr {20.0 + 10.0}] [expr {$period - $scan_out_budget - 30.0}]]]
+
+# Latest and earliest arrival over the given pins, in ps
+proc arrival_range {pins} {
+  set latest ""
+  set earliest ""
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set late [get_property $pin arrival_max_$edge]
+      set early [get_property $pin arrival_min_$edge]
+      if {$late ne "" && abs($late) < 1e6} {
+        set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+      }
+      if {$early ne "" && abs($early) < 1e6} {
+        set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+      }
+    }
+  }
+  list $earliest $latest
+}
+
+# mean clock arrival of each partition's registers
+set clock_pins [all_registers -clock_pins]
+set arrivals [dict create]
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  set instance [lindex [split $name /] 0]
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && abs($arrival) < 1e6} {
+    dict lappend arrivals $instance $arrival
+  }
+}
+
+set port_file [open $out/ports.rpt w]
+puts $port_file [format "%-10s %-12s %6s %9s %9s %9s %9s" partition port pins early late early_min late_max]
+foreach instance {u_tile0 u_tile1 u_tile2 u_tile3 u_leaf} {
+  if {![dict exists $arrivals $instance]} {
+    give_up "no clocked register found in $instance"
+  }
+  set values [dict get $arrivals $instance]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst ""
+  set worst_text ""
+  dict for {pattern window} $windows {
+    lassign $window direction earliest_allowed latest_allowed
+    foreach port [get_pins $instance/$pattern] {
+      set port_name [get_property $port name]
+      # The net inside the partition carries the port's name.
+      set net [get_nets -quiet [list $instance/$port_name]]
+      if {$net eq ""} {
+        give_up "no net inside $instance for port $port_name"
+      }
+      set pins {}
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq $direction} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins] == 0} {
+        # an input with no load inside is left out, an output must have a driver
+        if {$direction eq "output"} {
+          give_up "$instance/$port_name has no driver"
+        }
+        continue
+      }
+      lassign [arrival_range $pins] early late
+      if {$early eq "" || $late eq ""} {
+        continue
+      }
+      set early [expr {$early - $mean}]
+      set late [expr {$late - $mean}]
+      set margin [expr {min($early - $earliest_allowed, $latest_allowed - $late)}]
+      puts $port_file [format "%-10s %-12s %6d %9.1f %9.1f %9.1f %9.1f" $instance $port_name [llength $pins] \
+        $early $late $earliest_allowed $latest_allowed]
+      if {$worst eq "" || $margin < $worst} {
+        set worst $margin
+        set worst_text [format "%s %.1f to %.1f ps against %.0f to %.0f" $port_name $early $late \
+          $earliest_allowed $latest_allowed]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    give_up "no timed port found on $instance"
+  }
+  set status [expr {$worst >= 0 ? "PASS" : "FAIL"}]
+  puts [format "%-4s %-18s mean clock %.1f ps, worst port %s, margin %.1f ps" $status "ports $instance" $mean \
+    $worst_text $worst]
+  if {$worst < 0} {
+    lappend failed "ports $instance"
+  }
+}
+close $port_file
+
+if {[llength $failed] > 0} {
+  puts "FAIL $check $mode $corner: [join $failed {, }]"
+  exit 1
+}
+puts [format "PASS %s %s %s: setup WNS %.1f ps, hold WNS %.1f ps, every partition port within its budget" \
+  $check $mode $corner $setup_wns $hold_wns]
+exit 0
