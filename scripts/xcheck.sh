@@ -7,8 +7,6 @@ export TMPDIR=/tmp
 
 view=${1:-rtl}
 out=build/checks/xcheck_$view
-platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
-verilog=$platform/verilog
 
 fail() {
   echo "xcheck: $*"
@@ -30,7 +28,8 @@ case $view in
     sources="${TOP_NETLIST:-build/lpm_top/1_synth.v} ${TILE_NETLIST:-build/lpm_tile/1_synth.v} ${LEAF_NETLIST:-build/lpm_leaf/1_synth.v}"
     ;;
   final)
-    sources="${TOP_NETLIST:-build/lpm_top/6_final.v} ${TILE_NETLIST:-build/lpm_tile/6_final.v} ${LEAF_NETLIST:-build/lpm_leaf/6_final.v}"
+    sources="${TOP_NETLIST:-build/signoff/lpm_top/layout/final.v} ${TILE_NETLIST:-build/signoff/lpm_tile/layout/final.v}"
+    sources="$sources ${LEAF_NETLIST:-build/signoff/lpm_leaf/layout/final.v}"
     ;;
   *)
     fail "unknown view '$view', expected rtl, synth or final"
@@ -41,35 +40,9 @@ for file in $sources; do
 done
 echo "xcheck: $view view from $(echo $sources | wc -w) files"
 
-# Make run-time copies of the cell and memory models without their specify
-# blocks, which Icarus cannot parse, and drive the delayed inputs that the
-# timing checks would drive. The kit has RVT models only, so the LVT and SLVT
-# ones are renamed copies.
+# models of the kit's cells and memories
 models=$out/models
-mkdir -p "$models"
-strip_timing='
-  /^[ \t]*specify/ { skip = 1 }
-  !skip { print }
-  /^[ \t]*endspecify/ { skip = 0 }
-  /^[ \t]*wire delayed_/ {
-    line = $0
-    sub(/^[ \t]*wire /, "", line)
-    sub(/;.*/, "", line)
-    count = split(line, names, /[ ,]+/)
-    for (i = 1; i <= count; i++) if (names[i] != "") print "\tassign " names[i] " = " substr(names[i], 9) ";"
-  }'
-for file in "$verilog"/stdcell/asap7sc7p5t_*_RVT_*.v; do
-  [ -s "$file" ] || fail "missing cell models in $verilog/stdcell"
-  name=$(basename "$file")
-  awk "$strip_timing" "$file" > "$models/$name"
-  for vt in L SL; do
-    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$models/$name" > "$models/${name/RVT/${vt}VT}"
-  done
-done
-for macro in fakeram_256x128 fakeram7_256x256 fakeram7_2048x39; do
-  [ -s "$verilog/$macro.v" ] || fail "missing $verilog/$macro.v"
-  awk "$strip_timing" "$verilog/$macro.v" > "$models/$macro.v"
-done
+scripts/sim_models.sh "$models" || fail "cannot build the simulation models"
 
 # List every memory with its depth. RTL names follow the wrappers, netlists
 # name the macros themselves, with the level's instance path in front.
