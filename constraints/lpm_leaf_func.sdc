@@ -30,9 +30,9 @@ set_load 10 [get_ports {out_* scan_out}]
 
 set outside [at_mean_arrival clk]
 
-# Let an input change up to 115 ps before this block's mean clock edge: 100 ps of skew between partitions and
-# 45 ps of derate on the unshared branches of the top's tree, less the 30 ps that the sending block holds its
-# outputs. Delay cells in front of the input flops cover it.
+# Let an input change up to 115 ps before this block's mean clock edge, which is 100 ps of skew between
+# partitions and 45 ps of derate on the unshared branches of the top's tree, less the 30 ps that the sending
+# block holds its outputs. Delay cells in front of the input flops cover it.
 set hop_hold -115
 
 # Make every output hold for 30 ps after the mean clock edge, counting the 10 ps hold uncertainty.
