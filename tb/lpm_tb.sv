@@ -94,6 +94,7 @@ module lpm_tb;
   int window_last;
   realtime steady_start;
   realtime steady_end;
+  event never;
 
   // Clock
   initial begin
@@ -116,11 +117,13 @@ module lpm_tb;
     if (errors <= REPORT_LIMIT) $display("[%0d] MISMATCH %s", edges, text);
   endtask
 
+  // Stop the caller too, because $finish takes effect only at the end of the time step
   task automatic fail_now(string text);
     $display("[%0d] %s", edges, text);
     $display("%0d errors", errors + 1);
     $display("BENCH FAIL");
     $finish;
+    @(never);
   endtask
 
   // Load one run's case files
