@@ -1,0 +1,58 @@
+# Top placement
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+source flow/lib/image.tcl
+
+load_top_stage
+
+# check what placement starts from
+check_constraints
+check_macros
+
+# buffer the ports, so that every port has a cell of its own
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+global_connect
+check_supplies
+
+# Lift the case analysis on scan_en and test_mode while the nets are
+# repaired, because repair skips a constant net and both switch on the
+# tester. Left unbuffered, scan_en reaches a thousand pins at a slew of
+# several ns, which also spoils the timing of every gate that it enters.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# place for timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# fix slew, capacitance and fanout, then setup in mission mode
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_figures gpl
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+global_connect
+
+# legalize
+detailed_placement
+improve_placement
+optimize_mirroring
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {\[ERROR DPL} $placement_log]} {
+  utl::error FLW 30 "placement is not legal"
+}
+puts "check: placement legal"
+check_supplies
+estimate_parasitics -placement
+
+# report timing at the slow corner
+report_figures place
+report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $report_dir/place_hold.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+save_stage
+
+# picture
+save_layout_image [file rootname $::env(STAGE_OUTPUT)].png

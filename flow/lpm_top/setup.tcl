@@ -1,0 +1,59 @@
+# Top settings
+
+set macro_masters {fakeram7_2048x39 fakeram7_256x256}
+set partition_masters {lpm_tile lpm_leaf}
+set scan_keep_patterns {}
+
+# keep-out around each macro and partition, in um
+set macro_halo_x 1.0
+set macro_halo_y 1.0
+
+# channels and bands, in um
+set row_channel 10.0
+set spine_channel 6.0
+set channel_limit 12.0
+set ingress_band 10.0
+set core_margin 0.54
+set pin_pitch 1.248
+
+# M5 strap pitch and offset of the top's own rows, in um
+set strap_pitch 5.4
+set strap_offset 0.3
+
+# global placement target density, and setup margin of timing repair in ps
+set place_density 0.50
+set setup_margin 10
+
+# The partitions' early abstracts lie beside this level's build folder, a LEF
+# and one Liberty model per corner.
+proc partition_views {master} {
+  file join [file dirname $::build_dir] $master abstract
+}
+
+proc read_partition_lefs {} {
+  foreach master $::partition_masters {
+    set lef [file join [partition_views $master] $master.lef]
+    if {![file exists $lef]} {
+      utl::error FLW 101 "no abstract $lef"
+    }
+    read_lef $lef
+  }
+}
+
+proc read_partition_liberty {corners} {
+  foreach master $::partition_masters {
+    foreach corner $corners {
+      set libs [glob -nocomplain [file join [partition_views $master] ${master}*_${corner}.lib]]
+      if {[llength $libs] != 1} {
+        utl::error FLW 102 "expected one $corner Liberty model of $master, found [llength $libs]"
+      }
+      read_liberty -corner $corner [lindex $libs 0]
+    }
+  }
+}
+
+# Open the previous stage with both corners, partitions included
+proc load_top_stage {} {
+  load_stage
+  read_partition_liberty {slow fast}
+}
