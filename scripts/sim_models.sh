@@ -18,7 +18,7 @@ strip_timing='
     sub(/^[ \t]*wire /, "", line)
     sub(/;.*/, "", line)
     count = split(line, names, /[ ,]+/)
-    for (i = 1; i <= count; i++) if (names[i] != "") print "\tassign " names[i] " = " substr(names[i], 9) ";"
+    for (i = 1; i <= count; i++) if (names[i] != "" && names[i] !~ /__/) print "\tassign " names[i] " = " substr(names[i], 9) ";"
   }'
 
 # The kit has RVT models only, so the LVT and SLVT ones are renamed copies.
