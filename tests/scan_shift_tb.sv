@@ -120,7 +120,7 @@ module scan_shift_tb;
       unknown = 0;
       for (int index = cycles - COMPARED; index < cycles; index++) begin
         if (seen[chain][index] === 1'b1) ones++;
-        if ($isunknown(seen[chain][index])) unknown++;
+        if (seen[chain][index] !== 1'b0 && seen[chain][index] !== 1'b1) unknown++;
       end
       // Find the delay at which scan_out repeats scan_in, straight or inverted
       delay = 0;
