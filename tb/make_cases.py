@@ -722,7 +722,7 @@ def case_formats(folder):
     case = Case("formats", 12)
     rng = case.rng
     routes, indices = formats_routes(rng)
-    base22, slash30, review_key = review_keylist(routes, rng, indices[0])
+    base22, _, review_key = review_keylist(routes, rng, indices[0])
     slash45, skip_keys = review_skip(routes, rng, indices[1])
     short_index = free_roots(rng, set(indices), 1)[0]
     routes[(short_index << 52, 12)] = random_result(rng)
@@ -822,7 +822,6 @@ def case_interleave(folder):
     routes = workload_routes(rng, roots=6, sites=2, lines=2, per_line=(4, 10))
     formats = {0: "dense", 1: "keylist", 2: "bitmap"}
     prefixes = as_prefixes(routes)
-    tables = model.compile_tables(prefixes, formats)
     used = roots_of(prefixes)
 
     # a /12 that moves to an empty root entry and keeps its result index
