@@ -10,13 +10,13 @@ proc give_up {message} {
   exit 1
 }
 
-if {$corner ni {slow fast}} {
-  give_up "CORNER must be slow or fast"
+if {$corner ni {slow fast typical}} {
+  give_up "CORNER must be slow, fast or typical"
 }
 if {$mode ni {func shift}} {
   give_up "MODE must be func or shift"
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS fast FF typical TT} $corner]
 set out build/checks/$check/${mode}_$corner
 file mkdir $out
 puts "$check: mode $mode, $corner corner"
@@ -106,7 +106,7 @@ if {[catch {read_sdc constraints/lpm_top_$mode.sdc} message]} {
   give_up "constraints/lpm_top_$mode.sdc: $message"
 }
 
-# The clock report stops here and measures the tree itself.
+# The clock and power reports stop here and measure on their own.
 if {$check ne "flat_timing"} {
   return
 }
