@@ -1,0 +1,169 @@
+Project checks
+==============
+
+Sign-off judges each level on its own. The targets that it does not measure,
+and the behaviour that only a four-state or scan simulation shows, are held by
+the short scripts below. Each prints its progress and figures, ends with a
+``PASS`` or ``FAIL`` line and exits non-zero on a failure. A missing input, a
+tool that cannot be found, a crash or a report that cannot be read is a
+failure, never a pass.
+
+You run them all with ``scripts/run_checks.sh`` after ``make signoff``. It
+writes each log to ``build/checks/logs`` and prints a table of the results. A
+failure whose check is listed in ``signoff/pending`` (under the script's name,
+for example ``flat_timing``, or a full name such as ``cell_mix/lpm_tile``) is
+shown as open, and a listed row under which nothing fails is itself a
+failure.
+
+Checks and limits
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Measures
+     - Limit
+   * - ``scripts/xcheck.sh [rtl|synth|final]``
+     - Every top output and the partitions' valid outputs in a four-state
+       Icarus run: reset from power-up, idle with unknown tables, lookups and a
+       one-cycle reset in mid-traffic
+     - No X or Z from the second edge after ``rst_n`` falls
+   * - ``scripts/scan_shift.sh [lpm_top|lpm_tile|lpm_leaf]``
+     - A pseudo-random pattern shifted through every chain of the final
+       netlist in shift mode
+     - ``scan_out`` repeats ``scan_in`` after exactly as many cycles as the
+       chain's level holds scan flops
+   * - ``scripts/flat_timing.tcl``
+     - Setup and hold of the flat design, and the arrival at every partition
+       port against its budget
+     - No negative slack. Inputs within −115 to 550 ps (``scan_in`` in shift
+       5000 ps) and outputs within 30 to 190 ps (``out_*`` in shift 9190 ps,
+       ``scan_out`` 4970 ps) of the partition's mean clock arrival
+   * - ``scripts/clock_report.tcl``
+     - Clock arrival at every flop and at the five partition taps, flat
+     - Skew 100 ps, insertion delay 590 ps, taps within 20 ps at the slow
+       corner
+   * - ``scripts/cell_mix.tcl``
+     - Hold-buffer area and SLVT share at every level, utilization of tiles
+       and leaf, channel widths of the top
+     - Hold buffers under 10% of cell area, SLVT at most 32% of cells,
+       utilization 54% within 4 points, channels at most 12 µm
+   * - ``scripts/idle_power.sh``
+     - Standard-cell power with the clock running and no requests, against
+       the sustained workload's
+     - At most 15%
+
+Running one check
+-----------------
+
+The Tcl checks take their settings from the environment:
+
+.. code-block:: sh
+
+   MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/flat_timing.tcl
+   MODE=func CORNER=slow sta -no_init -no_splash -exit scripts/clock_report.tcl
+   LEVEL=lpm_tile ODB=build/lpm_tile/4_place.odb openroad -no_init -no_splash -exit scripts/cell_mix.tcl
+
+``MODE`` is ``func`` or ``shift`` and ``CORNER`` is ``slow`` or ``fast``. Each
+session reads one corner. ``ODB`` defaults to the level's
+``build/LEVEL/6_final.odb``.
+
+The final netlist and parasitics of each level are the ones that its own
+sign-off run writes, ``build/signoff/LEVEL/layout/final.v`` and
+``build/signoff/LEVEL/parasitics/SS.spef`` (``FF`` and ``TT`` alike). You can
+name others with ``NETLIST_TOP``, ``NETLIST_TILE`` and ``NETLIST_LEAF``, and
+``SPEF_TOP``, ``SPEF_TILE`` and ``SPEF_LEAF``, in which ``%CORNER%`` stands for
+the corner. The simulation scripts take ``TOP_NETLIST``, ``TILE_NETLIST`` and
+``LEAF_NETLIST``.
+
+How the figures are taken
+-------------------------
+
+Four-state run
+~~~~~~~~~~~~~~
+
+The kit's memory model ORs a write into the old word, so a table with unknown
+contents cannot be written to a known value. The testbench therefore clears
+every memory, as the configuration software would initialize the tables,
+after the first idle phase and before it writes a few routes. A memory that is
+not enabled gives X on its output, which must not reach a valid bit. The
+testbench also checks that each lookup returns the expected result, so that a
+run in which no request went through cannot pass.
+
+Flat timing
+~~~~~~~~~~~
+
+Each level's netlist is read, the top is linked, and each partition's SPEF is
+read once for every instance with ``-path``. The mode's top-level SDC is read
+with the clock propagated. A port's arrival is taken at the cells next to the
+boundary: the loads of the net inside the partition for an input, and its
+driver for an output. The budgets are those of the partition SDCs, derived in
+"Timing constraints" under "Partition port budgets". ``scan_en`` and ``test_mode`` are held by case analysis
+and are not timed.
+
+Clock report
+~~~~~~~~~~~~
+
+Skew and insertion delay use the late arrival at the clock pin of every flop,
+memories left out, since their clock pins are tapped about 80 ps early on
+purpose. A tap's arrival is the earliest arrival at the cells on the
+partition's clock net, just inside its pin.
+
+Cell mix
+~~~~~~~~
+
+Hold buffers are the instances that timing repair adds for hold, which it
+names ``hold`` followed by a number. Set ``HOLD_PATTERN`` to a regular
+expression if the flow inserts delay cells of its own. Fill and decap cells are
+left out everywhere, and taps count toward utilization only. The row channel
+lies between the two tiles of a row. The spine channel lies between a tile and
+the box around the leaf and the top's memories.
+
+Idle power
+~~~~~~~~~~
+
+The windows are found on the RTL, which is cycle for cycle the netlist. The
+idle window runs from 60 to 280 cycles after the ``burst after idle`` label
+of the bench's idle run, inside 300 cycles without requests that start after
+the last single lookup. The workload window is the first 500 ns of the
+sustained stream. The bench then runs on the final netlists in Icarus, and a
+generated module dumps the design's activity in each window. OpenSTA reads the
+flat design at the typical corner with each VCD and reports power. Memory and
+pad power are left out, and glitches are not counted.
+
+Faults
+------
+
+Each check must be seen to fail on a bad input. These were shown to fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``xcheck.sh rtl``
+     - the tile's synchronous resets removed
+     - ``FAIL xcheck rtl``, unknown outputs in 99 of 355 cycles
+   * - ``scan_shift.sh lpm_tile``
+     - one scan input of a stitched chain tied low
+     - ``FAIL scan_shift lpm_tile``, chain does not repeat ``scan_in``
+   * - ``cell_mix.tcl``
+     - every tile cell swapped to SLVT
+     - ``FAIL slvt``, 82.6% against 32%
+   * - ``flat_timing.tcl``, ``clock_report.tcl``, ``idle_power.sh``
+     - no final netlist or parasitics
+     - ``FAIL``, naming each missing file
+
+What was not run
+----------------
+
+The four-state run passes on the RTL and on the synthesized netlists. No
+level is routed yet, so the flat timing, the clock report, the scan shift
+of the final netlists, the final four-state run, the cell mix of the final
+databases and the idle power have not run on their real inputs. The flat
+scripts were exercised on the synthesized netlists without parasitics, and the
+scan shift on a copy of the placed tile whose chain was stitched by hand. The
+idle power also needs a bench that Icarus can compile, which it cannot while
+the bench keeps its lookups in a queue of unpacked structures.
