@@ -15,6 +15,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 export FLOW_HOME
 export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
 
 KIT := $(BUILD)/kit
 TOOLS := yosys=$(shell $(YOSYS) -V 2>/dev/null) openroad=$(shell $(OPENROAD) -version 2>/dev/null)
@@ -44,8 +45,8 @@ $(KIT)/stamp: flow/lib/kit.sh
 define synth_rules
 $(1)_FILES ?= $$(shell $(PYTHON) flow/lib/design_files.py designs/$(1).json files)
 
-$(BUILD)/$(1)/stamps/synth: $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl $(KIT)/stamp FORCE
-	@$(STAMP) $$@ "$(TOOLS)" clock=$(CLOCK_PS) blackboxes="$(3)" -- $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl
+$(BUILD)/$(1)/stamps/synth: $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl flow/synth/flops.v $(KIT)/stamp FORCE
+	@$(STAMP) $$@ "$(TOOLS)" clock=$(CLOCK_PS) blackboxes="$(3)" -- $$($(1)_FILES) designs/$(1).json flow/synth/synth.tcl flow/synth/flops.v
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth
 	@LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) KIT_LIB=$(KIT)/lib CLOCK_PS=$(CLOCK_PS) \
@@ -102,3 +103,6 @@ ci-tile-gpl: tile-gpl
 
 # top level
 -include flow/lpm_top/rules.mk
+
+# clock tree, routing and final views of the partitions
+-include flow/backend.mk
