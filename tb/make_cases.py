@@ -544,6 +544,14 @@ def formats_routes(rng):
         for relative in range(0 if tile else 1, model.STRIDE):
             add_route(routes, rng, path, model.tile_start(tile) + relative)
     leaf_routes(routes, rng, path, 3)
+    # a full key list in tile 1: four children and sixteen results
+    node = truncate((indices[3] << 52) | rng.getrandbits(52), 19)
+    for length in range(4):
+        for value in range(1 << length):
+            add_route(routes, rng, node | (value << (45 - length)), 19 + length)
+    add_route(routes, rng, node | (rng.getrandbits(4) << 41), 23)
+    for child in rng.sample(range(model.CHUNKS), 4):
+        add_route(routes, rng, node | (child << 38) | rng.getrandbits(38), 26 + rng.randrange(7))
     return routes, indices
 
 
@@ -568,6 +576,12 @@ def ladder_routes(rng, indices):
                     add_route(routes, rng, node | (value << (below + model.STRIDE - length)), start + length)
             shift = below + model.STRIDE - level
             keys += [node | (value << shift) | rng.getrandbits(shift) for value in range(1 << level)]
+
+    # a tile-2 node with children under three chunks in four, past 64 in the external count
+    node = truncate((next(spare) << 52) | rng.getrandbits(52), 26)
+    for child in rng.sample(range(model.CHUNKS), 96):
+        add_route(routes, rng, node | (child << 31) | rng.getrandbits(31), 33 + rng.randrange(7))
+    keys += [node | (chunk << 31) | rng.getrandbits(31) for chunk in range(model.CHUNKS)]
     return routes, keys
 
 
@@ -690,7 +704,7 @@ def decoder_sweep_routes(rng, indices):
         below = model.KEY_BITS - start - model.STRIDE
         for form in ("bitmap", "dense"):
             stem = truncate((next(spare) << 52) | rng.getrandbits(52), start)
-            results = 30 if form == "bitmap" else 10
+            results = 30 if form == "bitmap" else 14
             for _ in range(results):
                 add_route(routes, rng, stem | rng.getrandbits(64 - start), start + rng.randrange(1 if tile == 0 else 0, 7))
             if form == "bitmap":
@@ -739,7 +753,7 @@ def case_formats(folder):
     chain_routes, chain_paths = skip_chain_routes(rng, free_roots(rng, taken, 8))
     chains = as_prefixes(chain_routes)
     taken |= set(roots_of(chains))
-    ladder, ladder_keys = ladder_routes(rng, free_roots(rng, taken, 9))
+    ladder, ladder_keys = ladder_routes(rng, free_roots(rng, taken, 10))
     ladder = as_prefixes(ladder)
 
     # Spread the lines over both banks with the allocator's seed
