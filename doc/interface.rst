@@ -246,8 +246,10 @@ commits the whole word at that packet's address.
      -
 
 Part *p* of a word supplies word bits 64p+63 to 64p. Address bits above the
-ones listed, and parts above the last part of the target's word, are ignored:
-such a packet changes nothing.
+ones listed are not part of the address and are ignored. A packet whose part
+is above the last part of its target's word changes nothing, and neither
+does an ignored packet (opcode or target) that arrives between the parts of
+a staged word.
 
 Ordering
 --------
@@ -279,9 +281,12 @@ touch. The outcomes where two requests meet on one word or register are these.
        together. Writes to different targets may be interleaved freely
    * - A line that spans several macro words (tile and leaf)
      - Each word changes atomically, but a lookup may read a line with some
-       words old and some new. The table compiler writes every new line
-       before the word that links it, and never changes a live line in place
-       other than by one word
+       words old and some new. To change a live node without such a window,
+       write the new node to free lines and relink it by one word. The
+       reference table compiler writes every new line before the word that
+       links it, but its update between two prefix sets can still rewrite a
+       live line across several words, so a lookup sent during such an
+       update can see a mix of the two sets
 
 Staged writes and reset
 -----------------------
@@ -292,8 +297,24 @@ or is discarded. A last part commits only when all earlier parts of its word
 are present. A word whose parts were split by a reset therefore keeps its old
 value, and the parts sent after the reset are discarded.
 
-Writes commit at different depths of the pipeline, from 1 cycle after
-acceptance for the root table to 34 cycles for the result table. A reset can
+Writes commit at different depths of the pipeline. A write accepted on edge
+*n* commits on the edge given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Commit edge
+   * - Root table
+     - *n* + 1
+   * - Tile 0, 1, 2, 3
+     - *n* + 5, *n* + 11, *n* + 17, *n* + 23
+   * - Leaf
+     - *n* + 29
+   * - Result table
+     - *n* + 34
+
+No memory is enabled on edge *R* + 2 or later while the reset lasts. A reset can
 therefore lose any write accepted in the 40 cycles before it, while a later
 write that links to it has already committed. After every reset, the
 configuration software must send again, from their first part and in their
