@@ -34,7 +34,9 @@ Review of the plan
        Applied always, it is given wrongly to a key that leaves at bit 40.
      - Minor
      - The skip node carries its result's length along the path, and the
-       result applies when the key matches the path up to that length.
+       result applies when the key matches the path up to that length. The
+       tests put the covering route at /18 in tile 0, because a /19 is tile
+       1's own relative length 0 and would sit in the skip node itself.
      - ``+test=formats``, ``python3 model/selftest.py`` (skip-path cases)
    * - 3
      - After idle, a lookup sits in a gated root hop register that keeps
