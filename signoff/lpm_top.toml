@@ -116,3 +116,10 @@ load_ff = 4
 
 [power]
 workload = "test=workload"
+
+# Own check: a tile that ignores its reset leaves control outputs unknown
+[[fault]]
+name = "tile_without_reset"
+build = '''sed -i "s/if (!core_rst_n)/if (1'b0)/" rtl/lpm_tile.sv'''
+command = "scripts/xcheck.sh rtl"
+says = "FAIL xcheck rtl"
