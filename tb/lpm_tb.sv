@@ -94,6 +94,8 @@ module lpm_tb;
   int window_last;
   realtime steady_start;
   realtime steady_end;
+  realtime quiet_start;
+  realtime quiet_end;
   event never;
 
   // Clock
@@ -293,7 +295,12 @@ module lpm_tb;
           record++;
         end
         RECORD_WINDOW: begin
-          window_open = item[0];
+          if (!item[1])
+            window_open = item[0];
+          else if (item[0])
+            quiet_start = $realtime;
+          else
+            quiet_end = $realtime;
           record++;
         end
         RECORD_HEADER: record++;
@@ -331,6 +338,10 @@ module lpm_tb;
       $display("FIGURE steady_start_ns %0.1f", steady_start);
       $display("FIGURE steady_end_ns %0.1f", steady_end);
     end
+    if (quiet_end > quiet_start) begin
+      $display("FIGURE quiet_start_ns %0.1f", quiet_start);
+      $display("FIGURE quiet_end_ns %0.1f", quiet_end);
+    end
     $display("FIGURE cycles %0d", edges);
     if (errors > 0) begin
       $display("%0d errors", errors);
@@ -367,6 +378,8 @@ module lpm_tb;
     window_last = 0;
     steady_start = 0.0;
     steady_end = 0.0;
+    quiet_start = 0.0;
+    quiet_end = 0.0;
 
     rst_n = 1'b1;
     req_valid = 1'b0;

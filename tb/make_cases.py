@@ -1038,6 +1038,12 @@ def case_idle(folder):
     case.idle(rng.randrange(100, 401))
     case.lookup(probe_keys(rng, rng.choice(prefixes))[0])
     case.idle(200)
+
+    # mark a stretch with the clock running and no requests, for idle power
+    case.label("quiet")
+    case.window(3)
+    case.idle(1000)
+    case.window(2)
     case.label("end")
     case.write(folder)
 
