@@ -63,18 +63,6 @@ proc read_constraints {} {
       utl::error FLW 1 "$sdc: $misses constraint objects match nothing"
     }
   }
-
-  # Apply 5% OCV on cells and nets, and 10% on the memories, whose only
-  # view is typical.
-  set_timing_derate -early 0.95
-  set_timing_derate -late 1.05
-  foreach master $::macro_masters {
-    set macros [get_cells -quiet -filter "ref_name == $master" *]
-    if {[llength $macros] > 0} {
-      set_timing_derate -cell_delay -early 0.90 $macros
-      set_timing_derate -cell_delay -late 1.10 $macros
-    }
-  }
 }
 
 proc set_parasitics {} {

@@ -44,63 +44,8 @@ for {set column 0} {$column < 4} {incr column} {
   lappend pairs $pair
 }
 
-# count the nets that leave each channel
-set widest_pair 0
-foreach pair $pairs {
-  set inputs {}
-  set outputs 0
-  foreach name $pair {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$iterm isOutputSignal]} {
-        incr outputs
-      } else {
-        dict set inputs [$net getName] 1
-      }
-    }
-  }
-  set crossing [expr {[dict size $inputs] + $outputs / 2}]
-  set widest_pair [expr {max($widest_pair, $crossing)}]
-}
-set tracks_per_um [expr {1.0 / 0.036 + 0.92 / 0.048}]
-set channel [snap [expr {$widest_pair / ($tracks_per_um * $channel_track_use)}] $site_width]
-set channel [expr {max($channel, $channel_min)}]
-
-# core width from the macro row, on the site grid
-set macro_width 16.72
-set macro_height 84.0
-set core_width [snap [expr {4 * (2 * $macro_width + $channel)}] $site_width]
-
-# core height from the cell area at the target utilization, with taps
-set cell_area [expr {[standard_cell_area] * (1.0 + $tap_area_share)}]
-set macro_area [expr {8 * $macro_width * $macro_height}]
-set core_height [expr {($cell_area / $target_utilization + $macro_area) / $core_width}]
-set core_height [expr {max($core_height, $macro_height + $band_min)}]
-
-# Make the height a multiple of 2.16 um, the least common multiple of the
-# row height and the M4 pitch, and put the macro row on the M4 pitch as near
-# the north edge as it goes, so that the macros' M4 pins stay on track.
-set core_height [snap $core_height 2.16]
-set core_top [expr {$core_margin + $core_height}]
-set macro_y [expr {floor(($core_top - $macro_height) / 0.048 + 1e-6) * 0.048}]
-set band [expr {$macro_y - $macro_halo_y - $core_margin}]
-puts [format "floorplan: %d nets leave the busiest channel, channels %.3f um" $widest_pair $channel]
-puts [format "floorplan: core %.3f x %.3f um, band %.3f um, macro row at y %.3f" \
-  $core_width $core_height $band $macro_y]
-
-# Keep the core off the die edge, where pdngen drops the outer rail's vias
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] $core_top] \
-  -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
-
-# macros
-place_macro_pairs $pairs $core_margin $macro_y $channel
+# core, band, channels and macros
+lassign [plan_macro_row $pairs] die_width die_height
 
 # hop pins, out and in interleaved bit by bit from the east corner
 set hop_pins {}

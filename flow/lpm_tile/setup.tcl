@@ -14,8 +14,9 @@ set place_density 0.62
 set target_utilization 0.54
 set tap_area_share 0.04
 set channel_track_use 0.65
+set read_mux_ways 2
 set channel_min 6.0
-set band_min 8.0
+set band_min 22.0
 set core_margin 0.54
 set pin_pitch 0.144
 

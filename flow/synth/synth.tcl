@@ -54,17 +54,24 @@ opt_clean -purge
 # register names into the netlist and equivalence matches them by name.
 yosys rename -wire
 
-# map flops
+# Map plain flops by the techmap, with enables and synchronous resets turned
+# into logic first. Flops with an asynchronous reset are left to dfflibmap.
+dfflegalize -cell {$_DFF_P_} x -cell {$_DFF_N_} x -cell {$_DFF_PN0_} x -cell {$_DFF_PN1_} x \
+  -cell {$_DFF_NN0_} x -cell {$_DFF_NN1_} x -cell {$_DFFSR_PNN_} x
+techmap -map [file dirname [info script]]/flops.v
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt
 
-# map logic for delay at the clock period
+# Map logic for delay. The target leaves of the clock period the flop's
+# clock-to-output and setup (about 150 ps), the setup uncertainty (30 ps), the
+# 5% derate and the wires that ABC does not see (about 120 ps together).
+set abc_delay [expr {$::env(CLOCK_PS) - 300}]
 setundef -zero
 set constraints [open $out_dir/abc.constr w]
 puts $constraints "set_driving_cell BUFx2_ASAP7_75t_R"
 puts $constraints "set_load 3.898"
 close $constraints
-abc -D $::env(CLOCK_PS) -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args
+abc -D $abc_delay -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args
 splitnets
 opt_clean -purge
 
@@ -72,7 +79,7 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 
 # report and write
-tee -o $out_dir/reports/synth_check.rpt check -mapped
+tee -o $out_dir/reports/synth_check.rpt check -assert -mapped
 tee -o $out_dir/reports/synth_stat.rpt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
 

@@ -1,0 +1,45 @@
+# Finishing stage
+
+source flow/lib/common.tcl
+source flow/lib/image.tcl
+
+set ::clock_tree_built 1
+load_stage
+
+# Fill every row with plain fillers. Decap cells placed after routing can
+# break spacing to the wires, so none are used.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {\[ERROR DPL} $placement_log]} {
+  utl::error FLW 60 "placement is not legal after fill"
+}
+puts "check: placement legal with fill"
+global_connect
+
+# Write the database, DEF and netlist before extraction, which drops the
+# router's patches from the database
+set stem [file rootname $::env(STAGE_OUTPUT)]
+save_stage
+write_def $stem.def
+write_verilog $stem.v
+puts "finish: $stem.odb, $stem.def and $stem.v written"
+
+# extract and time both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+read_spef $stem.spef
+report_figures final
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  puts [format "report: final %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+}
+report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $report_dir/final_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/final_hold.rpt
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_design_area
+
+# picture of the routed partition
+save_layout_image $stem.png

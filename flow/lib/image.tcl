@@ -1,0 +1,9 @@
+# Layout picture
+
+# Save a picture of the placement with the supply nets hidden
+proc save_layout_image {path} {
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 800.0}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $path
+  puts "image: $path"
+}

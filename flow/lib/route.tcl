@@ -1,0 +1,56 @@
+# Routing stage
+
+source flow/lib/common.tcl
+
+set ::clock_tree_built 1
+load_stage
+set_wire_rc -clock -layer M5
+
+# Route on M2 to M5, the partition's top layer. M1 holds the cells' pins and
+# the rails, and the clock stays on M4 and M5.
+set top_layer M5
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Route globally. Without -allow_congestion the router stops on any overflow
+# that its iterations leave, and detailed routing is never started on it.
+pin_access -bottom_routing_layer M2 -top_routing_layer $top_layer
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $report_dir/route_congestion.rpt
+estimate_parasitics -global_routing
+report_figures route_global
+
+# Repair at global route, with the moved cells routed again
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+report_figures route_repaired
+report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $report_dir/route_global_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_global_hold.rpt
+
+# route in detail
+detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -output_drc $report_dir/route_drc.rpt -verbose 1
+tee -variable antenna_log {check_antennas -report_file $report_dir/route_antenna.rpt}
+
+# Count what the router left, which the finish stage and sign-off must see
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set file [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "report: route drc $violations"
+set out [open $report_dir/route.figures w]
+puts $out "drc $violations"
+close $out
+
+save_stage

@@ -1,0 +1,160 @@
+# Scan chain stitching
+
+source flow/lib/common.tcl
+
+load_stage
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_center {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Place a new buffer on the nearest free site to a point; detailed placement
+# legalizes it below
+proc add_buffer {name input output point} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::port_buffer $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# collect the scan flops
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend flops [list $inst {*}[center $inst]]
+  }
+}
+if {[llength $flops] == 0} {
+  utl::error FLW 40 "no scan flops to stitch"
+}
+puts "scan: [llength $flops] scan flops to stitch"
+
+# Order the flops by nearest neighbour from the scan_in pin. Distances are
+# Manhattan, in database units.
+lassign [port_center scan_in] x y
+set order {}
+set remaining $flops
+while {[llength $remaining] > 0} {
+  set best 0
+  set best_distance -1
+  set index 0
+  foreach flop $remaining {
+    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $remaining $best]
+  lappend order [lindex $flop 0]
+  lassign [lrange $flop 1 2] x y
+  set remaining [lreplace $remaining $best $best]
+}
+
+# take the flops off the tie net
+set tie_net [$block findNet scan_tie_lo]
+set tie_cell [$block findInst scan_tie_lo_cell]
+$tie_net setDoNotTouch 0
+
+# Buffer scan_in into the first flop
+set first [lindex $order 0]
+set chain_net [odb::dbNet_create $block scan_chain_in]
+add_buffer scan_in_buffer [[$block findBTerm scan_in] getNet] $chain_net [port_center scan_in]
+[$first findITerm SI] disconnect
+[$first findITerm SI] connect $chain_net
+
+# Link each flop's QN to the SI of the next. SDFHx1 has only QN, so every link
+# inverts and a pattern comes out of scan_out inverted once per flop.
+set previous $first
+foreach inst [lrange $order 1 end] {
+  set output [$previous findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$previous getName]_scan]
+    $output connect $net
+  }
+  [$inst findITerm SI] disconnect
+  [$inst findITerm SI] connect $net
+  set previous $inst
+}
+
+# Reconnect scan_out, which the RTL ties low, to the last flop through a buffer
+set out_net [[$block findBTerm scan_out] getNet]
+foreach iterm [$out_net getITerms] {
+  set driver [$iterm getInst]
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+  }
+}
+set last_output [$previous findITerm QN]
+if {[$last_output getNet] eq "NULL"} {
+  $last_output connect [odb::dbNet_create $block [$previous getName]_scan]
+}
+add_buffer scan_out_buffer [$last_output getNet] $out_net [port_center scan_out]
+
+# drop the tie that held SI low
+foreach iterm [$tie_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    utl::error FLW 41 "[[$iterm getInst] getName] is still tied low"
+  }
+}
+odb::dbInst_destroy $tie_cell
+odb::dbNet_destroy $tie_net
+
+# Report the chain's length and its Manhattan wire
+set length 0
+set previous_point [port_center scan_in]
+foreach inst $order {
+  set point [center $inst]
+  set length [expr {$length + abs([lindex $point 0] - [lindex $previous_point 0]) + abs([lindex $point 1] - [lindex $previous_point 1])}]
+  set previous_point $point
+}
+puts [format "scan: one chain of %d flops from %s to %s, about %.0f um of wire" \
+  [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] [ord::dbu_to_microns $length]]
+
+# Buffer scan_en and test_mode for their fanout. Repair skips nets under case
+# analysis, so it is lifted for this step alone.
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set loads [llength [$net getITerms]]
+  set inst [$block findInst ${port}_buffer]
+  if {$loads > 0 && $inst eq "NULL"} {
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    add_buffer ${port}_buffer $net $buffered [port_center $port]
+  }
+  puts "scan: $port drives $loads pins"
+}
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# legalize the new buffers
+detailed_placement
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {\[ERROR DPL} $placement_log]} {
+  utl::error FLW 42 "placement is not legal after stitching"
+}
+puts "check: placement legal"
+estimate_parasitics -placement
+
+report_figures stitch
+save_stage

@@ -1,0 +1,25 @@
+# Leaf settings
+
+set macro_masters {fakeram_256x128}
+set scan_keep_patterns {}
+
+# keep-out around each macro, in um
+set macro_halo_x 1.0
+set macro_halo_y 1.0
+
+# global placement target density
+set place_density 0.62
+
+# floorplan sizing
+set target_utilization 0.54
+set tap_area_share 0.04
+set channel_track_use 0.65
+set read_mux_ways 1
+set channel_min 6.0
+set band_min 8.0
+set core_margin 0.54
+set pin_pitch 0.144
+
+# M5 strap pitch and offset, in um
+set strap_pitch 2.976
+set strap_offset 1.5
