@@ -2,7 +2,6 @@
 
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
-source flow/lib/image.tcl
 
 load_top_stage
 
@@ -44,8 +43,18 @@ puts "check: placement legal"
 check_supplies
 estimate_parasitics -placement
 
-# report timing at the slow corner
+# report timing at the slow corner, and the cells without taps
 report_figures place
+set taps 0
+set tap_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} {
+    incr taps
+    set tap_area [expr {$tap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+puts [format "report: place taps %d, %.1f um2" $taps $tap_area]
 report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap input_pins fanout} -digits 1 > $report_dir/place_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $report_dir/place_hold.rpt
@@ -54,5 +63,21 @@ report_wns -digits 1
 report_design_area
 save_stage
 
-# picture
-save_layout_image [file rootname $::env(STAGE_OUTPUT)].png
+# Save a picture with the supply nets hidden, at 0.2 um a pixel, because
+# the top's cells are too sparse to show at the scale of a block's picture.
+set picture [file rootname $::env(STAGE_OUTPUT)].png
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $picture
+puts "image: $picture"
+
+# Estimate congestion by a global route on the top's layers, over the
+# partitions on M6 and M7 only. Its guides are not kept, since the database
+# is saved above.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+tee -variable route_log {global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt}
+if {[regexp -line {^Total\s+.*\s(\d+)\s*$} $route_log -> overflow]} {
+  puts "report: place overflow $overflow"
+  set out [open $report_dir/place.figures a]
+  puts $out "overflow $overflow"
+  close $out
+}

@@ -28,7 +28,7 @@ endef
 
 $(eval $(call top_stage,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl))
 $(eval $(call top_stage,pdn,2_floorplan.odb,3_pdn.odb,))
-$(eval $(call top_stage,place,3_pdn.odb,4_place.odb,flow/lib/checks.tcl flow/lib/image.tcl))
+$(eval $(call top_stage,place,3_pdn.odb,4_place.odb,flow/lib/checks.tcl))
 
 .PHONY: top-floorplan top-pdn top-place
 top-floorplan: $(TOP)/2_floorplan.odb

@@ -16,6 +16,10 @@ set ingress_band 10.0
 set core_margin 0.54
 set pin_pitch 1.248
 
+# signal layers; M8 and M9 carry power only
+set min_routing_layer M2
+set max_routing_layer M7
+
 # M5 strap pitch and offset of the top's own rows, in um
 set strap_pitch 5.4
 set strap_offset 0.3
