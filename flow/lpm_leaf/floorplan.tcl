@@ -11,9 +11,10 @@
 # the write data, address and enables. The channel width is computed from the
 # netlist as for a tile.
 #
-# Band. At about 800 um2 of cells the channels alone hold the leaf's logic
-# below 54%, so the band takes its minimum height, which the horizontal
-# routing between the channels sets as in the tile.
+# Band. At about 1,000 um2 of cells the channels alone hold the leaf's logic
+# below 54%, so the band takes its minimum height of 8 um. Unlike the tile's,
+# a 23 um band neither lowered the leaf's congestion nor helped its timing,
+# since its compare logic stays in the channels.
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {

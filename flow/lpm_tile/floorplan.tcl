@@ -14,11 +14,14 @@
 # band, about 270 nets. At 65% track use that needs about 8.9 um. The
 # channel width is computed below from the netlist in the same way.
 #
-# Band. The core width is fixed by the macro row. The core height then
-# follows from the standard-cell area after scan replacement at 54%
-# utilization over the core less the macros, which leaves for the band
-# whatever the channels do not hold. At about 2,500 um2 of cells and
-# 9 um channels the tile is about 169 x 98 um with a band of about 14 um.
+# Band. The core width is fixed by the macro row. The core height follows
+# from the standard-cell area after scan replacement at 54% utilization over
+# the core less the macros, but never leaves the band below band_min. Every
+# net between two channels must cross the band, since M2 and M4 are blocked
+# over the macros: 642 nets crossed the centre of the first placement, which
+# at about 28 usable horizontal tracks per um needs a band of about 22 um.
+# At about 1,200 um2 of cells the channels alone would hold the logic at
+# 54%, so the band minimum sets the height: 169 x 108 um.
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
