@@ -30,5 +30,6 @@ nearly empty while the overflow over the macros stayed where it was.
      - -0.012
 
 The leaf therefore keeps the 8 um band minimum. Its overflow has the same
-cause as the tile's and is open. The second run used slightly newer leaf RTL
-(1,088 against 1,067 um2 placed).
+cause as the tile's and is open. Both runs placed the same netlist; the
+taller band's extra rows brought more tap cells and its longer wires more
+buffers, so its cell area is about 20 um2 larger.
