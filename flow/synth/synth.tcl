@@ -83,6 +83,21 @@ tee -o $out_dir/reports/synth_check.rpt check -assert -mapped
 tee -o $out_dir/reports/synth_stat.rpt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
 
+# Strip parameters from black-box instances. The elaborator leaves the
+# partition's generate-loop variables on them, which OpenSTA cannot read, and
+# the partitions take no parameters.
+if {[llength $blackboxes] > 0} {
+  set handle [open $out_dir/1_synth.v]
+  set netlist [read $handle]
+  close $handle
+  foreach module $blackboxes {
+    regsub -all "(\n  $module) #\\(\n(    \\.\[^\n\]*\n)*  \\)" $netlist {\1} netlist
+  }
+  set handle [open $out_dir/1_synth.v w]
+  puts -nonewline $handle $netlist
+  close $handle
+}
+
 # print the size
 set report [read [open $out_dir/reports/synth_stat.rpt]]
 if {[regexp {(\d+)\s+([\d.]+) cells} $report -> cells area]} {
