@@ -46,11 +46,12 @@ proc pin_centre {name pattern} {
   list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-# Least x at or above x_wanted at which the instance's pins on vertical
-# layers land on the top's tracks in the given orientation
+# Least x at or above x_wanted at which most of the instance's pins on
+# vertical layers land on the top's tracks in the given orientation
 proc track_x {name orientation x_wanted} {
   set block [ord::get_db_block]
   set master [[$block findInst $name] getMaster]
+  set residues {}
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] ne "SIGNAL"} {
       continue
@@ -66,13 +67,17 @@ proc track_x {name orientation x_wanted} {
           set pin_x [expr {[$master getWidth] - $pin_x}]
         }
         lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
-        set x [ord::microns_to_dbu $x_wanted]
-        set x [expr {$x + ($step - ($x + $pin_x - $origin) % $step) % $step}]
-        return [ord::dbu_to_microns $x]
+        dict incr residues [expr {($pin_x - $origin) % $step}]
       }
     }
   }
-  return $x_wanted
+  set x [ord::microns_to_dbu $x_wanted]
+  if {[dict size $residues] == 0} {
+    return $x_wanted
+  }
+  set residue [lindex [lsort -stride 2 -index 1 -integer -decreasing $residues] 0]
+  set x [expr {$x + ($step - ($x + $residue) % $step) % $step}]
+  return [ord::dbu_to_microns $x]
 }
 
 # read the netlist and the partitions' abstracts
@@ -149,15 +154,15 @@ set north_y [expr {$spine_top + $spine_gap}]
 set die_height [expr {$north_y + $tile_height + $core_margin}]
 set centre_y [expr {($spine_bottom + $spine_top) / 2}]
 
-# The east column moves east by less than one M5 pitch, so that the mirrored
-# tiles' and the leaf's pins stay on the top's tracks, and the core ends on
-# the first site boundary beyond it.
-set west_x $core_margin
+# Each column moves east by less than one M5 pitch, so that the tiles' hop
+# pins land on the top's tracks, and the core ends on the first site
+# boundary beyond the east column.
 set die_width [expr {2 * ($tile_width + $core_margin) + $row_channel + 0.1}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
   -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+set west_x [track_x $tile0 R0 $core_margin]
 set east_x [track_x $tile1 MY [expr {$west_x + $tile_width + $row_channel}]]
 set row_gap [expr {$east_x - $west_x - $tile_width}]
 foreach gap [list $row_gap $spine_gap] {
@@ -165,7 +170,7 @@ foreach gap [list $row_gap $spine_gap] {
     utl::error FLW 112 "channel of $gap um exceeds $channel_limit um"
   }
 }
-set core_east [expr {$west_x + ceil(($east_x + $tile_width - $west_x) / $site_width - 1e-6) * $site_width}]
+set core_east [expr {$core_margin + ceil(($east_x + $tile_width - $core_margin) / $site_width - 1e-6) * $site_width}]
 set die_width [expr {$core_east + $core_margin}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_east [expr {$die_height - $core_margin}]] \
@@ -178,10 +183,10 @@ puts [format "floorplan: die %.3f x %.3f um, spine %.3f um from y %.3f, channels
 # Tiles. Tile 0 is drawn with its hop pins at the east end of its south edge,
 # and the other three are mirrored so that every hop pin faces the die's
 # centre line.
-place_macro -macro_name $tile0 -location [list $west_x $north_y] -orientation R0
-place_macro -macro_name $tile1 -location [list $east_x $north_y] -orientation MY
-place_macro -macro_name $tile2 -location [list $east_x $core_margin] -orientation R180
-place_macro -macro_name $tile3 -location [list $west_x $core_margin] -orientation MX
+place_macro -macro_name $tile0 -location [list $west_x $north_y] -orientation R0 -exact
+place_macro -macro_name $tile1 -location [list $east_x $north_y] -orientation MY -exact
+place_macro -macro_name $tile2 -location [list $east_x $core_margin] -orientation R180 -exact
+place_macro -macro_name $tile3 -location [list $west_x $core_margin] -orientation MX -exact
 
 # Leaf. It stands on the spine's south edge above tile 2, so the centre
 # column stays free for the hop from tile 1 to tile 2. Its orientation is
@@ -205,7 +210,7 @@ set leaf_x [track_x $leaf $leaf_orientation $east_x]
 if {$leaf_x + $leaf_width > $core_east} {
   set leaf_x [track_x $leaf $leaf_orientation [expr {$core_east - $leaf_width - 0.048}]]
 }
-place_macro -macro_name $leaf -location [list $leaf_x $spine_bottom] -orientation $leaf_orientation
+place_macro -macro_name $leaf -location [list $leaf_x $spine_bottom] -orientation $leaf_orientation -exact
 
 # Result macros. Two mirrored pairs in one row against the spine's north
 # edge, from the leaf's west edge eastwards, each pair's pin edges facing a
@@ -301,8 +306,10 @@ proc row_orientation {y} {
   utl::error FLW 114 "no row at y $y"
 }
 
-# Clock gates and their enable registers. The five gates stand in one row at
-# the die centre, each with the flop that drives its enable in the row below.
+# Clock gates and their enable registers. The five gates stand in one row,
+# each with the flop that drives its enable in the row below, centred on the
+# die's centre line in the first pair of rows that no macro or partition
+# covers, searched outwards from the die centre.
 set pairs {}
 set cluster_width 0.0
 foreach inst [$block getInsts] {
@@ -321,8 +328,32 @@ foreach inst [$block getInsts] {
 if {[llength $pairs] != 5} {
   utl::error FLW 113 "expected 5 partition clock gates, found [llength $pairs]"
 }
-set x [snap [expr {$centre_x - $cluster_width / 2}] $site_width]
-set y [snap $centre_y $row_height]
+set x [expr {$core_margin + [snap [expr {$centre_x - $cluster_width / 2 - $core_margin}] $site_width]}]
+
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keep_outs [list [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo_x}] \
+      [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo_y}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo_x}] \
+      [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo_y}]]
+  }
+}
+set centre_row [expr {$core_margin + [snap [expr {$centre_y - $core_margin}] $row_height]}]
+for {set step 0} {$step < 400} {incr step} {
+  set y [expr {$centre_row + ($step + 1) / 2 * ($step % 2 ? 1 : -1) * $row_height}]
+  set free 1
+  foreach box $keep_outs {
+    lassign $box x0 y0 x1 y1
+    if {$x < $x1 && $x + $cluster_width > $x0 && $y - $row_height < $y1 && $y + $row_height > $y0} {
+      set free 0
+    }
+  }
+  if {$free} {
+    break
+  }
+}
 
 # Start the cluster east of any tap that it would cover
 set taps {}
@@ -347,6 +378,7 @@ while {$moved} {
   }
 }
 
+set cluster_x $x
 foreach pair $pairs {
   lassign $pair gate enable step
   foreach {inst row_y} [list $gate $y $enable [expr {$y - $row_height}]] {
@@ -354,7 +386,8 @@ foreach pair $pairs {
   }
   set x [expr {$x + $step}]
 }
-puts [format "floorplan: 5 clock gates and their enable registers at %.3f, %.3f" $centre_x $y]
+puts [format "floorplan: 5 clock gates and their enable registers at x %.3f to %.3f, y %.3f, %.1f um from the die centre" \
+  $cluster_x $x $y [expr {abs($cluster_x + $cluster_width / 2 - $die_width / 2) + abs($y - $die_height / 2)}]]
 
 # give every tie load its own tie cell
 repair_tie_fanout -separation 5 [get_lib_pins */TIELOx1_ASAP7_75t_R/L]
