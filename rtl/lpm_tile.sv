@@ -74,6 +74,8 @@ module lpm_tile
   logic [12:0]  stage1_best;
   logic [126:0] internal_below;
   logic [127:0] external_below;
+  logic [511:0] line_read;
+  logic [19:0]  keylist_match;
 
   // Edge 2, line register
   logic         stage2_valid;
@@ -88,6 +90,7 @@ module lpm_tile
   logic [511:0] stage2_line;
   logic [126:0] stage2_internal_below;
   logic [127:0] stage2_external_below;
+  logic [19:0]  stage2_keylist_match;
   logic [127:0] external_select;
 
   // First decode stage
@@ -130,6 +133,7 @@ module lpm_tile
   logic             stage3_child_hit;
   logic [8:0]       stage3_child;
   logic [1:0]       stage3_child_pass;
+  logic             stage3_bitmap;
   logic [15:0][3:0] stage3_internal_count;
   logic [7:0][4:0]  stage3_external_count;
   logic [1:0][6:0]  internal_total;
@@ -146,11 +150,14 @@ module lpm_tile
   logic [12:0]     stage4_best;
   logic            stage4_result_hit;
   logic [12:0]     stage4_result;
+  logic [5:0]      stage4_result_upper;
   logic            stage4_child_hit;
   logic [8:0]      stage4_child;
   logic [1:0]      stage4_child_pass;
+  logic            stage4_bitmap;
   logic [1:0][6:0] stage4_internal_total;
   logic [6:0]      stage4_external_total;
+  logic [7:0]      result_low;
   logic [12:0]     result_index;
   logic [8:0]      child_line;
 
@@ -334,13 +341,25 @@ module lpm_tile
       external_below[position] = position < int'(stage1_chunk);
   end
 
-  // Register the line through the bank mux
+  // Select the bank that was read
   // Both selects are low when no read was made, so an idle cycle loads a
   // line of format none instead of the macros' undriven outputs.
+  assign line_read = ({512{stage1_bank_read[0]}} & bank0_data) | ({512{stage1_bank_read[1]}} & bank1_data);
+
+  // Compare every key-list entry with the chunk
+  // The compares are made on the memory output, where the cycle has room,
+  // and only their matches are registered, to keep them out of the decode.
+  for (genvar index = 0; index < KEYLIST_ENTRIES; index++) begin : g_keylist_compare
+    localparam int BASE = 128 * (index / 5) + 3 + 25 * (index % 5);
+    assign keylist_match[index] = line_read[BASE + 24] & ~|((line_read[BASE +: 7] ^ stage1_chunk) & ~(7'h7f >> line_read[BASE + 7 +: 3]));
+  end
+
+  // Register the line and what was formed beside the read
   always_ff @(posedge clk) begin
-    stage2_line <= ({512{stage1_bank_read[0]}} & bank0_data) | ({512{stage1_bank_read[1]}} & bank1_data);
+    stage2_line <= line_read;
     stage2_internal_below <= internal_below;
     stage2_external_below <= external_below;
+    stage2_keylist_match <= keylist_match;
   end
 
   always_ff @(posedge clk) begin
@@ -387,7 +406,6 @@ module lpm_tile
   );
 
   lpm_tile_decode_bitmap u_bitmap (
-    .enable          (format == FMT_BITMAP),
     .internal        (stage2_line[382:256]),
     .external        (stage2_line[255:128]),
     .internal_below  (stage2_internal_below),
@@ -405,7 +423,7 @@ module lpm_tile
   end
 
   lpm_tile_decode_keylist u_keylist (
-    .chunk      (stage2_chunk),
+    .match      (stage2_keylist_match),
     .entry      (keylist_entry),
     .result_hit (keylist_result_hit),
     .result     (keylist_result),
@@ -492,6 +510,7 @@ module lpm_tile
     stage3_result <= decode_result;
     stage3_child <= decode_child;
     stage3_child_pass <= decode_child_pass;
+    stage3_bitmap <= format == FMT_BITMAP;
     stage3_internal_count <= bitmap_internal_count;
     stage3_external_count <= bitmap_external_count;
   end
@@ -537,15 +556,29 @@ module lpm_tile
     stage4_pass <= stage3_pass;
     stage4_best <= stage3_best;
     stage4_result <= stage3_result;
+    stage4_result_upper <= stage3_result[12:7] + 6'd1;
     stage4_child <= stage3_child;
     stage4_child_pass <= stage3_child_pass;
+    stage4_bitmap <= stage3_bitmap;
     stage4_internal_total <= internal_total;
     stage4_external_total <= external_total;
   end
 
-  // Add the bitmap counts to the bases, which are zero for other formats
-  assign result_index = stage4_result + {6'd0, stage4_internal_total[0]} + {6'd0, stage4_internal_total[1]};
-  assign child_line = stage4_child + {2'd0, stage4_external_total};
+  // Add the counts to the bases of a bitmap node
+  // The counts are left ungated in the decode and dropped here for the
+  // other formats, to keep the format out of the popcount paths. The two
+  // internal sums are at most 127 together, so the low seven bits of the
+  // result carry at most one into the upper bits, which were incremented a
+  // stage earlier.
+  always_comb begin
+    result_low = {1'b0, stage4_result[6:0]} + {1'b0, stage4_internal_total[0]} + {1'b0, stage4_internal_total[1]};
+    result_index = stage4_result;
+    child_line = stage4_child;
+    if (stage4_bitmap) begin
+      result_index = {result_low[7] ? stage4_result_upper : stage4_result[12:7], result_low[6:0]};
+      child_line = stage4_child + {2'd0, stage4_external_total};
+    end
+  end
 
   // Drive the hop bus from flops
   always_ff @(posedge clk) begin

@@ -1,7 +1,6 @@
 // Bitmap node decode, first half
 
 module lpm_tile_decode_bitmap (
-  input  logic             enable,
   input  logic [126:0]     internal,
   input  logic [127:0]     external,
   input  logic [126:0]     internal_below,
@@ -13,12 +12,13 @@ module lpm_tile_decode_bitmap (
   output logic [7:0][4:0]  external_count
 );
 
-  logic [126:0] internal_select;
-  logic [6:0]   match;
-  logic [6:0]   longer;
-  logic [6:0]   longest;
-  logic [6:0]   short_counted;
-  logic [127:0] external_counted;
+  logic [126:0]    internal_select;
+  logic [6:0]      match;
+  logic [6:0]      longer;
+  logic [6:0]      longest;
+  logic [2:0]      short_whole;
+  logic [2:0][2:0] short_through;
+  logic [127:0]    external_counted;
 
   // Turn each length's below mask into the chunk's one-hot position
   // Length 0 has a single position, which every chunk meets.
@@ -32,7 +32,7 @@ module lpm_tile_decode_bitmap (
 
   // Find the internal prefix of every length that the chunk meets
   for (genvar level = 0; level < 7; level++) begin : g_match
-    assign match[level] = enable & |(internal[(1 << level) - 1 +: (1 << level)] & internal_select[(1 << level) - 1 +: (1 << level)]);
+    assign match[level] = |(internal[(1 << level) - 1 +: (1 << level)] & internal_select[(1 << level) - 1 +: (1 << level)]);
   end
 
   always_comb begin
@@ -42,17 +42,26 @@ module lpm_tile_decode_bitmap (
     end
   end
 
-  // Count lengths 0 to 2 bit by bit
-  for (genvar level = 0; level < 3; level++) begin : g_short
-    for (genvar value = 0; value < (1 << level); value++) begin : g_value
-      assign short_counted[(1 << level) - 1 + value] = internal[(1 << level) - 1 + value] & (longer[level] | (longest[level] & internal_below[(1 << level) - 1 + value]));
+  // Count lengths 0 to 2 for every length that can be the longest match,
+  // and pick one by the match afterwards, so that the search does not lie
+  // ahead of these adders either
+  always_comb begin
+    short_whole = '0;
+    for (int position = 0; position < 7; position++)
+      short_whole = short_whole + 3'(internal[position]);
+    for (int level = 0; level < 3; level++) begin
+      short_through[level] = '0;
+      for (int position = 0; position < (1 << level) - 1; position++)
+        short_through[level] = short_through[level] + 3'(internal[position]);
+      for (int value = 0; value < (1 << level); value++)
+        short_through[level] = short_through[level] + 3'(internal[(1 << level) - 1 + value] & internal_below[(1 << level) - 1 + value]);
     end
   end
 
   always_comb begin
-    internal_count[0] = '0;
-    for (int position = 0; position < 7; position++)
-      internal_count[0] = internal_count[0] + 4'(short_counted[position]);
+    internal_count[0] = {1'b0, {3{longer[2]}} & short_whole};
+    for (int level = 0; level < 3; level++)
+      internal_count[0] = internal_count[0] | {1'b0, {3{longest[level]}} & short_through[level]};
   end
 
   // Count every byte of lengths 3 to 6 whole and below the chunk, then pick
@@ -79,7 +88,7 @@ module lpm_tile_decode_bitmap (
 
   // Count each group of the masked external bitmap
   always_comb begin
-    external_counted = external & external_below & {128{enable}};
+    external_counted = external & external_below;
     for (int group = 0; group < 8; group++) begin
       external_count[group] = '0;
       for (int bit_index = 0; bit_index < 16; bit_index++)
@@ -88,6 +97,6 @@ module lpm_tile_decode_bitmap (
   end
 
   assign result_hit = |match;
-  assign child_hit = enable & |(external & external_select);
+  assign child_hit = |(external & external_select);
 
 endmodule
