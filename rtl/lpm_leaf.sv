@@ -54,10 +54,12 @@ module lpm_leaf
   logic [63:0] staging_data;
 
   // Leaf memory
-  logic [7:0]    memory_enable;
-  logic [7:0]    memory_address;
-  logic [127:0]  memory_write_data;
-  logic [1023:0] memory_data;
+  logic [7:0]        memory_enable;
+  logic [7:0]        memory_address;
+  logic [127:0]      memory_write_data;
+  logic [1023:0]     memory_data;
+  logic [15:0][29:0] memory_entry;
+  logic [15:0]       memory_match;
 
   // Edge 1, memory read
   logic        stage1_valid;
@@ -74,8 +76,9 @@ module lpm_leaf
   logic              stage2_read;
   logic              stage2_best_valid;
   logic [12:0]       stage2_best;
-  logic [15:0][61:0] stage2_entry;
-  logic              match_hit;
+  logic [15:0]       stage2_match;
+  logic [15:0][31:0] stage2_result;
+  logic [15:0]       match_first;
   logic [31:0]       match_result;
 
   // Edge 3, match register
@@ -245,10 +248,25 @@ module lpm_leaf
     stage1_best <= stage0_best;
   end
 
-  // Register the line, without the reserved top bits of each entry
-  always_ff @(posedge clk) begin
+  // Compare the remaining key bits with every entry of the line
+  // The compares are made on the memory output, where the cycle has room,
+  // so that the line register keeps only the matches and the results.
+  always_comb begin
     for (int index = 0; index < LEAF_ENTRIES; index++)
-      stage2_entry[index] <= memory_data[64 * index +: 62];
+      memory_entry[index] = memory_data[64 * index +: 30];
+  end
+
+  lpm_leaf_match u_match (
+    .key   (stage1_data[63:40]),
+    .entry (memory_entry),
+    .match (memory_match)
+  );
+
+  // Register the matches and the results
+  always_ff @(posedge clk) begin
+    stage2_match <= memory_match;
+    for (int index = 0; index < LEAF_ENTRIES; index++)
+      stage2_result[index] <= memory_data[64 * index + 30 +: 32];
   end
 
   always_ff @(posedge clk) begin
@@ -270,13 +288,17 @@ module lpm_leaf
     stage2_best <= stage1_best;
   end
 
-  // Match the remaining key bits against the line
-  lpm_leaf_match u_match (
-    .key    (stage2_data[63:40]),
-    .entry  (stage2_entry),
-    .hit    (match_hit),
-    .result (match_result)
-  );
+  // Pick the result of the first matching entry
+  always_comb begin
+    for (int index = 0; index < LEAF_ENTRIES; index++) begin
+      match_first[index] = stage2_match[index];
+      for (int earlier = 0; earlier < index; earlier++)
+        match_first[index] = match_first[index] & ~stage2_match[earlier];
+    end
+    match_result = '0;
+    for (int index = 0; index < LEAF_ENTRIES; index++)
+      match_result = match_result | ({32{match_first[index]}} & stage2_result[index]);
+  end
 
   // Register the match, which counts only after a read
   always_ff @(posedge clk) begin
@@ -289,7 +311,7 @@ module lpm_leaf
       stage3_valid <= stage2_valid;
       stage3_write <= stage2_write;
       stage3_best_valid <= stage2_best_valid;
-      stage3_hit <= stage2_read & match_hit;
+      stage3_hit <= stage2_read & |stage2_match;
     end
   end
 
