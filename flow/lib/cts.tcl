@@ -22,7 +22,9 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $memory_clock_pins] memory clock pins held off the tree"
 
-# Build the register tree from large LVT buffers
+# Build the register tree from large LVT buffers. Dummy loads are left out,
+# because the builder picks an SLVT inverter whose layout it cannot find
+# (CTS-0118).
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -40,70 +42,75 @@ proc clock_arrival {pin} {
   get_property [get_pins $pin] arrival_max_rise
 }
 
-# Clock the memories 80 ps ahead of the registers. This covers their 50 ps
-# input hold without delay cells and gives the read path the same 80 ps.
-set memory_clock_lead 80.0
-set memory_clock_buffer BUFx4_ASAP7_75t_L
-set memory_buffer_delay 20.0
-set register_mean [mean_clock_arrival clk slow]
-set memory_target [expr {$register_mean - $memory_clock_lead}]
-puts [format "cts: registers' mean clock arrival %.1f ps, memory pins aimed at %.1f ps" $register_mean $memory_target]
-
-# Candidate taps: every net that a tree buffer drives, with its arrival
-set taps {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[lsearch -exact $clock_buffers $master] < 0 && $master ne $clock_root_buffer} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  if {[$output getNet] eq "NULL"} {
-    continue
-  }
-  lappend taps [list [$output getNet] [clock_arrival [$inst getName]/Y] $inst]
-}
-if {[llength $taps] == 0} {
-  utl::error FLW 50 "no clock tree buffers found"
-}
-
-# Hang each memory on the tree through a buffer of its own beside the pin.
-# Try the taps whose arrival lies nearest the target less the buffer's own
-# delay, and keep the one that lands closest.
-set tap_master [[ord::get_db] findMaster $memory_clock_buffer]
-set index 0
+# The two memories of a pair have their clock pins facing each other across
+# the channel, so one buffer serves both
+set groups {}
 foreach pin $memory_clock_pins {
-  set inst [$pin getInst]
-  set name [$inst getName]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) < [ord::microns_to_dbu 20.0]} {
+      lset groups $index [list [expr {($group_x + $x) / 2}] [expr {($group_y + $y) / 2}] [concat $members [list $pin]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $x $y [list $pin]]
+  }
+}
+
+# Feed the memories from a branch of their own, since the register tree
+# reaches no point early enough near the macro row. A buffer at the clock pin
+# drives one buffer at the mouth of each channel, which drives another beside
+# the pins at the top of the channel. The channel wire then carries one
+# buffer input and not the 50 fF of two memory clock pins.
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set trunk_net [odb::dbNet_create $block memory_clock_trunk]
+$trunk_net setSigType CLOCK
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] memory_clock_root]
+[$trunk findITerm A] connect [$clock_port getNet]
+[$trunk findITerm Y] connect $trunk_net
+$trunk setLocation [$port_box xMin] [expr {[$port_box yMax] + [ord::microns_to_dbu 2.0]}]
+$trunk setPlacementStatus PLACED
+
+proc add_clock_buffer {name input output x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set index 0
+foreach group $groups {
+  lassign $group x y pins
+  set channel_net [odb::dbNet_create $block memory_clock_channel_$index]
+  $channel_net setSigType CLOCK
   set net [odb::dbNet_create $block memory_clock_$index]
   $net setSigType CLOCK
-  $pin connect $net
-  set buffer [odb::dbInst_create $block $tap_master memory_clock_buffer_$index]
-  [$buffer findITerm Y] connect $net
-  set box [$pin getBBox]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-
-  set ranked {}
-  foreach tap $taps {
-    lassign $tap tap_net arrival
-    lappend ranked [list [expr {abs($arrival + $memory_buffer_delay - $memory_target)}] $tap_net]
+  foreach pin $pins {
+    $pin connect $net
   }
-  set best_error -1
-  foreach candidate [lrange [lsort -real -index 0 $ranked] 0 3] {
-    set tap_net [lindex $candidate 1]
-    [$buffer findITerm A] connect $tap_net
-    estimate_parasitics -placement
-    set error [expr {abs([clock_arrival $name/clk] - $memory_target)}]
-    if {$best_error < 0 || $error < $best_error} {
-      set best_error $error
-      set best_net $tap_net
-    }
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $best_net
-  estimate_parasitics -placement
-  puts [format "cts: %s clock at %.1f ps from %s" $name [clock_arrival $name/clk] [$best_net getName]]
+  set macro_box [[[lindex $pins 0] getInst] getBBox]
+  add_clock_buffer memory_clock_mouth_$index $trunk_net $channel_net $x [expr {[$macro_box yMin] - [ord::microns_to_dbu 1.5]}]
+  add_clock_buffer memory_clock_buffer_$index $channel_net $net $x $y
   incr index
+}
+
+# Report the memories' lead on the registers, meant to be about 80 ps. It
+# covers their 50 ps input hold without delay cells and gives the read path
+# the same time.
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival clk slow]
+foreach pin $memory_clock_pins {
+  set name [[$pin getInst] getName]
+  set arrival [clock_arrival $name/clk]
+  puts [format "cts: %s clock at %.1f ps, %.1f ps ahead of the registers' mean" $name $arrival [expr {$register_mean - $arrival}]]
 }
 
 # legalize the tree and tap buffers
@@ -115,9 +122,9 @@ report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
 report_figures cts_tree
 
-# Repair setup, then hold with 15 ps in hand, since hold inside a block reads
+# Repair setup, then hold with 10 ps in hand, since hold inside a block reads
 # a few ps worse in the top's flat timing than alone
-set hold_margin 15
+set hold_margin 10
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
@@ -130,25 +137,43 @@ if {[regexp {\[ERROR DPL} $placement_log]} {
 puts "check: placement legal"
 estimate_parasitics -placement
 
-# Port registers against the mean arrival, which the budgets count from
-set port_registers [concat \
-  [get_cells -quiet [all_fanout -from [get_ports {in_* rst_n scan_in}] -endpoints_only -only_cells]] \
-  [get_cells -quiet [all_fanin -to [get_ports {out_* scan_out}] -startpoints_only -only_cells]]]
+# Output registers against the mean arrival, which the budgets count from.
+# Each output is driven by a flop through at most a few buffers.
+proc driving_register {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
 set register_mean [mean_clock_arrival clk slow]
 set worst 0.0
-foreach cell $port_registers {
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {[llength $clock_pin] == 0} {
+set worst_name ""
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
     continue
   }
-  set offset [expr {[get_property $clock_pin arrival_max_rise] - $register_mean}]
+  set name [driving_register [$bterm getNet]]
+  if {$name eq ""} {
+    continue
+  }
+  incr count
+  set offset [expr {[clock_arrival $name/CLK] - $register_mean}]
   if {abs($offset) > abs($worst)} {
     set worst $offset
-    set worst_name [get_full_name $cell]
+    set worst_name $name
   }
 }
-puts [format "cts: %d port registers, farthest %s at %+.1f ps from the mean %.1f ps" \
-  [llength $port_registers] $worst_name $worst $register_mean]
+puts [format "cts: %d output registers, farthest %s at %+.1f ps from the mean %.1f ps" \
+  $count $worst_name $worst $register_mean]
 
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
