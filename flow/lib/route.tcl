@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # Route globally. Without -allow_congestion the router stops on any overflow
 # that its iterations leave, and detailed routing is never started on it.
-pin_access -bottom_routing_layer M2 -top_routing_layer $top_layer
+pin_access
 global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
@@ -27,7 +27,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
@@ -37,8 +37,7 @@ report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $rep
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_global_hold.rpt
 
 # route in detail
-detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer \
-  -output_drc $report_dir/route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 tee -variable antenna_log {check_antennas -report_file $report_dir/route_antenna.rpt}
 
 # Count what the router left, which the finish stage and sign-off must see
