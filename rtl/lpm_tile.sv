@@ -104,10 +104,10 @@ module lpm_tile
   logic [15:0][3:0]  bitmap_internal_count;
   logic [7:0][4:0]   bitmap_external_count;
   logic [19:0][24:0] keylist_entry;
-  logic              keylist_result_hit;
-  logic [12:0]       keylist_result;
-  logic              keylist_child_hit;
-  logic [8:0]        keylist_child;
+  logic [3:0]        column_result_hit;
+  logic [3:0][12:0]  column_result;
+  logic [3:0]        column_child_hit;
+  logic [3:0][8:0]   column_child;
   logic              skip_result_hit;
   logic [12:0]       skip_result;
   logic              skip_child_hit;
@@ -134,6 +134,15 @@ module lpm_tile
   logic [8:0]       stage3_child;
   logic [1:0]       stage3_child_pass;
   logic             stage3_bitmap;
+  logic             stage3_keylist;
+  logic [3:0]       stage3_column_result_hit;
+  logic [3:0][12:0] stage3_column_result;
+  logic [3:0]       stage3_column_child_hit;
+  logic [3:0][8:0]  stage3_column_child;
+  logic             keylist_result_hit;
+  logic [12:0]      keylist_result;
+  logic             keylist_child_hit;
+  logic [8:0]       keylist_child;
   logic [15:0][3:0] stage3_internal_count;
   logic [7:0][4:0]  stage3_external_count;
   logic [1:0][6:0]  internal_total;
@@ -425,10 +434,10 @@ module lpm_tile
   lpm_tile_decode_keylist u_keylist (
     .match      (stage2_keylist_match),
     .entry      (keylist_entry),
-    .result_hit (keylist_result_hit),
-    .result     (keylist_result),
-    .child_hit  (keylist_child_hit),
-    .child      (keylist_child)
+    .result_hit (column_result_hit),
+    .result     (column_result),
+    .child_hit  (column_child_hit),
+    .child      (column_child)
   );
 
   lpm_tile_decode_skip u_skip (
@@ -448,6 +457,7 @@ module lpm_tile
 
   // Select the decode of the line's format
   // A bitmap leaves its bases here, and its counts are added two stages on.
+  // A key list leaves its column picks, which the next stage selects from.
   // Format none and the reserved codes keep the defaults, with no hit.
   always_comb begin
     decode_result_hit = 1'b0;
@@ -465,12 +475,6 @@ module lpm_tile
       FMT_BITMAP: begin
         decode_result_hit = bitmap_result_hit;
         decode_child_hit = bitmap_child_hit;
-      end
-      FMT_KEYLIST: begin
-        decode_result_hit = keylist_result_hit;
-        decode_result = keylist_result;
-        decode_child_hit = keylist_child_hit;
-        decode_child = keylist_child;
       end
       FMT_SKIP: begin
         decode_result_hit = skip_result_hit;
@@ -511,6 +515,11 @@ module lpm_tile
     stage3_child <= decode_child;
     stage3_child_pass <= decode_child_pass;
     stage3_bitmap <= format == FMT_BITMAP;
+    stage3_keylist <= format == FMT_KEYLIST;
+    stage3_column_result_hit <= column_result_hit;
+    stage3_column_result <= column_result;
+    stage3_column_child_hit <= column_child_hit;
+    stage3_column_child <= column_child;
     stage3_internal_count <= bitmap_internal_count;
     stage3_external_count <= bitmap_external_count;
   end
@@ -531,6 +540,20 @@ module lpm_tile
       external_total = external_total + 7'(stage3_external_count[group]);
   end
 
+  // Pick the first key-list column with a match of each kind
+  always_comb begin
+    keylist_result_hit = 1'b0;
+    keylist_child_hit = 1'b0;
+    keylist_result = '0;
+    keylist_child = '0;
+    for (int column = 0; column < 4; column++) begin
+      keylist_result = keylist_result | ({13{stage3_column_result_hit[column] & ~keylist_result_hit}} & stage3_column_result[column]);
+      keylist_child = keylist_child | ({9{stage3_column_child_hit[column] & ~keylist_child_hit}} & stage3_column_child[column]);
+      keylist_result_hit = keylist_result_hit | stage3_column_result_hit[column];
+      keylist_child_hit = keylist_child_hit | stage3_column_child_hit[column];
+    end
+  end
+
   // Register the second decode stage
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -545,8 +568,8 @@ module lpm_tile
       stage4_write <= stage3_write;
       stage4_through <= stage3_through;
       stage4_best_valid <= stage3_best_valid;
-      stage4_result_hit <= stage3_result_hit;
-      stage4_child_hit <= stage3_child_hit;
+      stage4_result_hit <= stage3_keylist ? keylist_result_hit : stage3_result_hit;
+      stage4_child_hit <= stage3_keylist ? keylist_child_hit : stage3_child_hit;
     end
   end
 
@@ -555,9 +578,9 @@ module lpm_tile
     stage4_node <= stage3_node;
     stage4_pass <= stage3_pass;
     stage4_best <= stage3_best;
-    stage4_result <= stage3_result;
+    stage4_result <= stage3_keylist ? keylist_result : stage3_result;
     stage4_result_upper <= stage3_result[12:7] + 6'd1;
-    stage4_child <= stage3_child;
+    stage4_child <= stage3_keylist ? keylist_child : stage3_child;
     stage4_child_pass <= stage3_child_pass;
     stage4_bitmap <= stage3_bitmap;
     stage4_internal_total <= internal_total;
