@@ -192,8 +192,8 @@ stages are counted in edges from the edge that accepts a request (edge 0).
      - As tile 0
    * - 28 to 32
      - Leaf
-     - Input register, leaf RAM, line register, compare and priority, output
-       register
+     - Input register, leaf RAM with the 16 entry compares, match and result
+       register, first-match pick, output register
    * - 33 to 36
      - Top
      - Result input register, result RAM, line register with macro mux, word
@@ -208,7 +208,13 @@ After the line register it needs the longest internal match, a masked popcount
 over up to 127 bits, a 13-bit add and the format mux. At the slow corner the
 popcount alone takes about 1.0 ns in RVT cells and the whole path about
 1.75 ns, and still about 1.1 ns in SLVT. The chunk masks are therefore formed
-during the RAM cycle, and the decode is split at the popcount.
+during the RAM cycle, and the decode is split at the popcount. The 20 key-list
+compares also run on the bank-mux output in the RAM cycle, so that the line
+register holds their match bits. Decode 1 picks the first result and child
+entry within each column, and decode 2 picks across the columns. The leaf
+likewise compares its 16 entries on the memory output and registers only the
+match bits and results, which leaves the first-match pick alone in its
+stage.
 
 The node read takes one cycle from the SRAM clock to the registered line, bank
 mux included, in every stage.

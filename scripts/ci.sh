@@ -48,8 +48,8 @@ synth_top=$!
 step model_selftest python3 model/selftest.py
 tally $?
 
-# Add coverage to this list at RTL freeze.
-bench_checks=lock,design,bench,mutants
+# The bench, its coverage and its mutants
+bench_checks=lock,design,bench,coverage,mutants
 step signoff_bench signoff run signoff/lpm_top.toml --only "$bench_checks" --out "$out/bench"
 tally $?
 
