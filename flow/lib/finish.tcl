@@ -6,9 +6,14 @@ source flow/lib/image.tcl
 set ::clock_tree_built 1
 load_stage
 
-# Fill every row with plain fillers. Decap cells placed after routing can
-# break spacing to the wires, so none are used.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill every row with plain fillers of each Vt, since a gap takes a filler of
+# its neighbours' implant. Decap cells placed after routing can break spacing
+# to the wires, so none are used.
+set fillers {}
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {
   utl::error FLW 60 "placement is not legal after fill"
