@@ -7,7 +7,7 @@ module lpm_tb;
   localparam int LATENCY = 36;
   localparam int LATENCY_LIMIT = 40;
   localparam int STIMULUS_DEPTH = 32768;
-  localparam int EXPECT_DEPTH = 8192;
+  localparam int EXPECT_DEPTH = 16384;
   localparam int REPORT_LIMIT = 20;
   localparam int STALL_LIMIT = 100;
   localparam int DRAIN_CYCLES = 60;
@@ -87,6 +87,7 @@ module lpm_tb;
   int errors;
   int latency_min;
   int latency_max;
+  logic [63:0] held_result;
 
   bit window_open;
   int window_results;
@@ -153,6 +154,8 @@ module lpm_tb;
     if (expect_words[0][63:32] != 32'(lookups_expected))
       fail_now($sformatf("%s does not belong to %s", expect_file, stimulus_file));
     delivered_expected = int'(expect_words[0][31:0]);
+    if (lookups_expected >= EXPECT_DEPTH)
+      fail_now($sformatf("%s has %0d lookups, more than the bench holds", expect_file, lookups_expected));
     $display("[%0d] run %s: %0d lookups, %0d results expected, period %0.3f ns",
              edges, stem, lookups_expected, delivered_expected, period_ns);
   endtask
@@ -171,6 +174,12 @@ module lpm_tb;
                        req_ready, ready_expected, reset_edge, release_edge));
 
     if (edges < first_reset + 2) return;
+
+    // res_data holds the last result, and reset clears it
+    if (edges == reset_edge + 2) held_result = '0;
+    if (res_valid === 1'b0 && res_data !== held_result)
+      report($sformatf("res_data is %016h while res_valid is low, expected %016h", res_data, held_result));
+    if (res_valid === 1'b1) held_result = res_data;
 
     if (res_valid === 1'b1) begin
       if (pending.size() == 0) begin
@@ -372,6 +381,7 @@ module lpm_tb;
     errors = 0;
     latency_min = 1 << 30;
     latency_max = 0;
+    held_result = '0;
     window_open = 1'b0;
     window_results = 0;
     window_first = 0;

@@ -182,14 +182,14 @@ class Case:
 
     # lookups
 
-    def lookup(self, key, prefixes=None, reserved=0):
-        """Look a key up; the expected result follows the given prefix set, else the set in force"""
-        explicit = prefixes is not None
+    def lookup(self, key, prefixes=None, reserved=0, expect=None):
+        """Look a key up; the expected result is given, or follows the given prefix set, else the set in force"""
+        explicit = prefixes is not None or expect is not None
         if prefixes is None:
             prefixes = self.prefixes
         assert (model.TARGET_ROOT, root_index(key)) in self.defined, f"root entry {root_index(key):#x} never written"
         handle = self.rng.getrandbits(24)
-        hit, result = model.linear_lookup(prefixes, key)
+        hit, result = expect if expect is not None else model.linear_lookup(prefixes, key)
         edge = self.request(model.lookup_packet(key, handle) | (reserved << 88))
         dropped = any(edge <= fall + 1 < edge + LATENCY for fall in self.resets)
         if self.unsettled and not dropped and not explicit:
@@ -732,6 +732,301 @@ def chunk_keys(rng, nodes):
     return keys
 
 
+# raw table words
+
+def keylist_entry(kind, pointer, length, value, valid=1):
+    return (valid << 24) | (pointer << 11) | (kind << 10) | (length << 7) | value
+
+
+def keylist_line(entries):
+    line = model.FMT_KEYLIST
+    for number, entry in enumerate(entries):
+        line |= entry << (model.WORD_BITS * (number // model.KEYLIST_PER_WORD) + 3 + 25 * (number % model.KEYLIST_PER_WORD))
+    return line
+
+
+def skip_line(path, span, target, result=None, result_length=0):
+    line = model.FMT_SKIP | (span << 3) | (path << 5) | (target << 33)
+    if result is not None:
+        line |= (result << 48) | (result_length << 43) | (1 << 42)
+    return line
+
+
+def leaf_entry(key, length, result, valid=1):
+    return (result << 30) | (key << 6) | (length << 1) | valid
+
+
+def leaf_line(entries):
+    line = 0
+    for number, entry in enumerate(entries):
+        line |= entry << (64 * number)
+    return line
+
+
+def root_entry(line=None, result=None, reserved=0):
+    entry = reserved << 24
+    if result is not None:
+        entry |= (result << 11) | (1 << 10)
+    if line is not None:
+        entry |= (line << 1) | 1
+    return entry
+
+
+def skip_window(key, tile):
+    return field(key, model.KEY_BITS - model.tile_start(tile) - model.SKIP_BITS, model.SKIP_BITS)
+
+
+def with_chunk(key, tile, chunk):
+    shift = model.KEY_BITS - model.tile_start(tile) - model.STRIDE
+    return (key & ~((model.CHUNKS - 1) << shift)) | (chunk << shift)
+
+
+class RawTables:
+    """Nodes written word by word into what an image leaves free, for encodings that the compiler never makes"""
+
+    def __init__(self, rng, tables):
+        self.rng = rng
+        self.tables = tables.copy()
+        self.roots = [index for index in range(1, model.ROOT_ENTRIES) if not tables.root[index]]
+        self.lines = [[line for line in range(model.TILE_LINES) if not lines[line]] for lines in tables.tiles]
+        self.leaf_lines = [line for line in range(model.LEAF_LINES) if not tables.leaf[line]]
+        self.result_lines = [line for line in range(model.RESULT_LINES) if not tables.results[line]]
+        for pool in [self.roots, self.leaf_lines, self.result_lines] + self.lines:
+            rng.shuffle(pool)
+        self.indices = []
+
+    def take_line(self, tile, high=None):
+        pool = self.lines[tile]
+        number = next(number for number, line in enumerate(pool) if high is None or (line >= 256) == high)
+        return pool.pop(number)
+
+    def take_leaf(self):
+        return self.leaf_lines.pop()
+
+    def take_result_line(self, line):
+        self.result_lines.remove(line)
+
+    def set_result(self, index, value):
+        line = index // model.RESULTS_PER_LINE
+        shift = 32 * (index % model.RESULTS_PER_LINE)
+        self.tables.results[line] = self.tables.results[line] & ~(0xFFFFFFFF << shift) | (value << shift)
+
+    def new_result(self):
+        if not self.indices:
+            line = self.result_lines.pop()
+            self.indices = [line * model.RESULTS_PER_LINE + slot for slot in range(model.RESULTS_PER_LINE)]
+        index = self.indices.pop()
+        self.set_result(index, random_result(self.rng))
+        return index
+
+    def new_key(self):
+        return (self.roots.pop() << 52) | self.rng.getrandbits(52)
+
+    def lead(self, key, stage, line):
+        """Give a key a root entry with a result, leading to a line of a tile or, as stage 4, of the leaf"""
+        reserved = self.rng.getrandbits(15)
+        upstream = self.new_result()
+        if stage == 0:
+            self.tables.root[root_index(key)] = root_entry(line, upstream, reserved)
+            return upstream
+        skip = self.take_line(0)
+        width = model.STRIDE * stage
+        path = field(key, model.KEY_BITS - model.ROOT_BITS - width, width) << (model.SKIP_BITS - width)
+        self.tables.tiles[0][skip] = skip_line(path, stage - 1, line)
+        self.tables.root[root_index(key)] = root_entry(skip, upstream, reserved)
+        return upstream
+
+    def empty(self, stage):
+        """A line that gives no node and no result: format 5 to 7 in a tile, invalid entries in the leaf"""
+        if stage < model.TILES:
+            line = self.take_line(stage)
+            self.tables.tiles[stage][line] = self.rng.choice((5, 6, 7))
+            return line
+        line = self.take_leaf()
+        entries = [leaf_entry(self.rng.getrandbits(24), 0, random_result(self.rng), 0) for _ in range(model.LEAF_ENTRIES)]
+        self.tables.leaf[line] = leaf_line(entries)
+        return line
+
+    def final(self, stage, high=None):
+        """A line that ends every lookup with a result of its own, and its pointer"""
+        if stage < model.TILES:
+            line = self.take_line(stage, high)
+            self.tables.tiles[stage][line] = keylist_line([keylist_entry(0, self.new_result(), 0, 0)])
+            return line
+        line = self.take_leaf()
+        self.tables.leaf[line] = leaf_line([leaf_entry(self.rng.getrandbits(24), 0, random_result(self.rng))])
+        return line | (256 if high else 0)
+
+    def expect(self, key):
+        return model.trie_lookup(self.tables, key)
+
+
+def raw_keylists(raw, tile):
+    """Key lists with a child under every slot in both halves of the next memory, and lists of nested entries in any order"""
+    rng = raw.rng
+    keys = []
+    for high in (True, False):
+        values = rng.sample(range(model.CHUNKS), model.KEYLIST_ENTRIES)
+        entries = [keylist_entry(1, raw.final(tile + 1, high), 7, value) for value in values]
+        line = raw.take_line(tile)
+        raw.tables.tiles[tile][line] = keylist_line(entries)
+        stem = raw.new_key()
+        raw.lead(stem, tile, line)
+        keys += [with_chunk(stem, tile, value) for value in values + rng.sample(range(model.CHUNKS), 4)]
+
+    children = [raw.final(tile + 1, high) for high in (True, False) for _ in range(3)]
+    for _ in range(3):
+        centres = rng.sample(range(model.CHUNKS), 2)
+        entries = []
+        for _ in range(model.KEYLIST_ENTRIES):
+            kind = int(rng.random() < 0.4)
+            length = rng.choice((0, 1, 2, 3, 3, 4, 4, 5, 5, 6, 6, 7, 7))
+            value = rng.choice(centres) ^ rng.getrandbits(3)
+            pointer = rng.choice(children) if kind else raw.new_result()
+            entries.append(keylist_entry(kind, pointer, length, value, int(rng.random() < 0.9)))
+        line = raw.take_line(tile)
+        raw.tables.tiles[tile][line] = keylist_line(entries)
+        stem = raw.new_key()
+        raw.lead(stem, tile, line)
+        keys += [with_chunk(stem, tile, chunk) for chunk in range(model.CHUNKS)]
+    return keys
+
+
+def raw_skips(raw, tile):
+    """Skip results of length 29 to 31, which never apply, on a key that matches the whole field"""
+    rng = raw.rng
+    keys = []
+    for length in (29, 30, 31):
+        key = raw.new_key()
+        target = raw.empty(tile + 1)
+        line = raw.take_line(tile)
+        raw.tables.tiles[tile][line] = skip_line(skip_window(key, tile), 0, target, raw.new_result(), length)
+        upstream = raw.lead(key, tile, line)
+        assert raw.expect(key) == (True, field(raw.tables.results[upstream // 8], 32 * (upstream % 8), 32))
+        # flip a field bit past the node's own 7-bit path
+        low = model.KEY_BITS - model.tile_start(tile) - model.SKIP_BITS
+        keys += [key, key ^ (1 << rng.randrange(low, low + model.SKIP_BITS - model.STRIDE))]
+    return keys
+
+
+def raw_skip_ends(raw):
+    """A 28-bit tile-0 path with its result at 27 and 28 bits"""
+    keys = []
+    for length in (27, 28):
+        key = raw.new_key()
+        line = raw.take_line(0)
+        result = raw.new_result()
+        raw.tables.tiles[0][line] = skip_line(skip_window(key, 0), 3, raw.empty(4), result, length)
+        raw.lead(key, 0, line)
+        assert raw.expect(key)[1] == field(raw.tables.results[result // 8], 32 * (result % 8), 32)
+        keys += [key, key ^ (1 << 24), key ^ (1 << 25)]
+    return keys
+
+
+def raw_leaf_lengths(raw):
+    """Leaf entries of length 25 to 31 at every slot, which never match"""
+    rng = raw.rng
+    groups = []
+    for turn in range(2):
+        for slot in range(model.LEAF_ENTRIES):
+            key = raw.new_key()
+            low = field(key, 0, model.LEAF_BITS)
+            entries = [leaf_entry(low ^ 1, 24, random_result(rng)) for _ in range(slot)]
+            entries.append(leaf_entry(low, 25 + (slot + 3 * turn) % 7, random_result(rng)))
+            if slot + 1 < model.LEAF_ENTRIES:
+                entries.append(leaf_entry(low, 23, random_result(rng)))
+            line = raw.take_leaf()
+            raw.tables.leaf[line] = leaf_line(entries)
+            raw.lead(key, 4, line)
+            assert raw.expect(key)[1] != field(entries[slot], 30, 32)
+            groups.append((line, [key, key ^ 1]))
+    return groups
+
+
+def result_neighbours(raw):
+    """Lines that share a memory row or a memory with the first, each with a root entry on every word"""
+    base = next(line for line in raw.result_lines if line % 4 == 0 and line < 256
+                and all(not raw.tables.results[line + offset + bank] for offset in (0, 256, 512, 768) for bank in range(4)))
+    lines = [base + offset + bank for offset in (0, 256, 512, 768) for bank in range(4)]
+    keys = []
+    for line in lines:
+        raw.take_result_line(line)
+        for slot in range(model.RESULTS_PER_LINE):
+            index = line * model.RESULTS_PER_LINE + slot
+            raw.set_result(index, random_result(raw.rng))
+            key = raw.new_key()
+            raw.tables.root[root_index(key)] = root_entry(None, index, raw.rng.getrandbits(15))
+            keys.append(key)
+    return lines, keys
+
+
+def mixed_parts(rng, words):
+    """Merge the parts of several words in a random order that keeps each word's own order"""
+    queues = [list(packets) for packets in words]
+    mixed = []
+    while any(queues):
+        queue = rng.choice([queue for queue in queues if queue])
+        mixed.append(queue.pop(0))
+    return mixed
+
+
+def raw_cases(case, tables, prefixes):
+    rng = case.rng
+    raw = RawTables(rng, tables)
+    keys = []
+    for tile in range(model.TILES):
+        keys += raw_keylists(raw, tile)
+        keys += raw_skips(raw, tile)
+    keys += raw_skip_ends(raw)
+    leaf_groups = raw_leaf_lengths(raw)
+    keys += [key for _, group in leaf_groups for key in group]
+    lines, line_keys = result_neighbours(raw)
+    keys += line_keys
+    leaders = {root_index(key): key for key in keys}
+
+    case.label("raw words")
+    count = case.update(raw.tables, tables, prefixes)
+    print(f"formats: {count} packets of raw words, {len(keys)} keys")
+    rng.shuffle(keys)
+    for key in keys:
+        case.lookup(key, expect=raw.expect(key))
+
+    # rewrite one result line at a time and read its neighbours
+    case.label("result lines")
+    for number, line in enumerate(lines):
+        for slot in range(model.RESULTS_PER_LINE):
+            raw.set_result(line * model.RESULTS_PER_LINE + slot, random_result(rng))
+        case.send(word_packets(model.TARGET_RESULT, line, raw.tables.results[line]))
+        probes = line_keys[8 * number:8 * number + 8]
+        probes += [key for other in range(len(lines)) if other != number for key in rng.sample(line_keys[8 * other:8 * other + 8], 2)]
+        for key in probes:
+            case.lookup(key, expect=raw.expect(key))
+
+    # changed result and leaf words, their parts mixed with unchanged words of every other target
+    case.label("mixed targets")
+    for _ in range(8):
+        number = rng.randrange(len(lines))
+        line = lines[number]
+        for slot in range(model.RESULTS_PER_LINE):
+            raw.set_result(line * model.RESULTS_PER_LINE + slot, random_result(rng))
+        leaf, leaf_keys = rng.choice(leaf_groups)
+        column = rng.randrange(model.LEAF_LINE_BITS // model.WORD_BITS)
+        for entry in (2 * column, 2 * column + 1):
+            raw.tables.leaf[leaf] ^= random_result(rng) << (64 * entry + 30)
+        words = [word_packets(model.TARGET_RESULT, line, raw.tables.results[line])]
+        words.append(word_packets(model.TARGET_LEAF, (leaf << 3) | column, word_at(raw.tables, model.TARGET_LEAF, (leaf << 3) | column)))
+        index = rng.choice(sorted(leaders))
+        words.append(word_packets(model.TARGET_ROOT, index, raw.tables.root[index]))
+        for tile in range(model.TILES):
+            used = [line for line, value in enumerate(raw.tables.tiles[tile]) if value]
+            address = (rng.choice(used) << 2) | rng.randrange(4)
+            target = model.TARGET_TILE0 + tile
+            words.append(word_packets(target, address, word_at(raw.tables, target, address)))
+        case.send(mixed_parts(rng, words))
+        for key in line_keys[8 * number:8 * number + 8] + leaf_keys + [leaders[index]]:
+            case.lookup(key, expect=raw.expect(key))
+
+
 def case_formats(folder):
     case = Case("formats", 12)
     rng = case.rng
@@ -826,6 +1121,7 @@ def case_formats(folder):
     case.lookup(review_key)
     for key in skip_keys.values():
         case.lookup(key)
+    raw_cases(case, compiled[0][1], prefixes)
     case.label("end")
     case.write(folder)
 
