@@ -1523,11 +1523,13 @@ def case_split_write(folder):
     line_image = image
     leaf_changed, current, image, leaf_packets = leaf_update(rng, after_line, image, formats)
     words = [line_packets, leaf_packets]
+    stages = [after_line, current]
     probes = [key for prefix in line_routes + leaf_changed for key in probe_keys(rng, prefix)]
     tile_changes = []
     for tile in range(model.TILES):
         old, new, current, image, packets = tile_update(rng, current, image, formats, tile=tile)
         words.append(packets)
+        stages.append(current)
         tile_changes.append((old, new))
         probes += probe_keys(rng, old) + probe_keys(rng, new)
     changed_image = image
@@ -1609,6 +1611,22 @@ def case_split_write(folder):
     case.resend()
     case.prefixes = base
     stream(case, probes + keys_for(rng, base, 40, used))
+
+    # lookups behind idle gaps after each target's own write, forward and back
+    case.label("write, gap")
+    backward = {packet_target(word[0]): word for word in revert_words}
+    previous = [base] + stages[:-1]
+    for gap in (1, 2, 3, 5, 8):
+        for packets, routes in zip(words, stages):
+            case.send(packets)
+            case.prefixes = routes
+            case.idle(gap)
+            stream(case, probes)
+        for number in reversed(range(len(words))):
+            case.send(backward[packet_target(words[number][0])])
+            case.prefixes = previous[number]
+            case.idle(gap)
+            stream(case, probes)
     case.label("end")
     case.write(folder)
 
