@@ -499,7 +499,10 @@ entries length 7, and gives result entries lengths 0 to 6.
 
 A skip node in tile *t* holds a single path of 7·(s + 1) key bits that starts
 at the tile's chunk. When the key matches the first *r* bits of the path, the
-node's result replaces the best result. When the key matches the whole path,
+node's result replaces the best result. A result length above 28 never
+applies. The first *r* bits are taken from the 28-bit path field whatever the
+span, so a result longer than the path compares key bits that the next tiles
+also see. When the key matches the whole path,
 the lookup goes on to the target line in the stage *s* + 1 tiles further on
 (the leaf after tile 3), and the *s* tiles in between pass the lookup through
 without a read. Otherwise the lookup leaves with its best result and no
