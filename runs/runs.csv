@@ -7,3 +7,9 @@ leaf_first_place,lpm_leaf,place,-0.081,-0.764,-0.104,26907,,1066.7,8792,17.8,205
 leaf_repair_gpl,lpm_leaf,place,-0.053,-0.272,-0.104,,,1066.7,8792,17.8,20501c7-dirty,repair_timing before legalization
 leaf_repair,lpm_leaf,place,-0.005,-0.006,-0.104,27196,,1066.9,8792,17.8,294f073,repair_timing after legalization
 leaf_band22,lpm_leaf,place,-0.003,-0.012,-0.104,27987,,1088.1,9216,12.3,294f073-dirty,band 23.0 um; kept at 7.9 um
+tile_stitch,lpm_tile,stitch,-0.161,-1.917,-0.111,,,1304.7,10621,18.6,33b1657,one chain of 1587 flops from scan_in by nearest neighbour; scan_en buffered by repair
+tile_cts,lpm_tile,cts,-0.082,-0.739,-0.018,,,1437.0,12050,20.5,c1fe434,161 BUFx12 tree; memories 11 to 18 ps ahead of the mean; 1247 hold buffers; output registers within 27.8 ps
+tile_global_route,lpm_tile,route,-0.402,-9.069,-0.059,29984,,1437.0,12050,20.5,3fe7ae0,5 iterations at 25% reduction; 50 iterations did not finish; overflow over the macros; detailed route not started
+leaf_stitch,lpm_leaf,stitch,-0.043,-0.251,-0.111,,,1105.1,9273,12.5,33b1657,one chain of 1657 flops from scan_in by nearest neighbour
+leaf_cts,lpm_leaf,cts,-0.114,-2.251,-0.014,,,1242.7,10754,14.1,c1fe434,memories 10 to 17 ps ahead of the mean; 1271 hold buffers; output registers within 24.1 ps
+leaf_global_route,lpm_leaf,route,-0.170,-7.190,-0.021,28104,,1242.7,10754,14.1,3fe7ae0,5 iterations at 25% reduction; M2 16399 and M4 11692 over the macros; detailed route not started

@@ -1,0 +1,58 @@
+Leaf: global route overflows over the macros
+============================================
+
+The leaf was stitched (one chain of 1,657 flops), given its clock tree and
+routed globally on M2 to M5 with the platform's 25% capacity reduction. Its
+memories are clocked 10 to 17 ps ahead of the registers' mean of 215.7 ps,
+for the same reason as in the tile, and its output registers lie within
+24.1 ps of the mean. With 5 iterations the router ends at::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              241901         60482           25.00%             4 /  0 / 16399
+    M3              299703         76926           25.67%             1 /  0 / 13
+    M4              235474         54344           23.08%             4 /  0 / 11692
+    M5              213141         32935           15.45%             0 /  0 /  0
+    Total           990219        224687           22.69%             9 /  0 / 28104
+    report: route_global wns_ns -0.170
+
+Every unit of overflow is horizontal, on cells of zero capacity over the
+macros, spread over the whole height of the macro row. The cause is the one
+found in the tile: nets that join memories in different channels, with
+drivers that placement put in a channel, so that the only legal path runs down
+a channel, along the band and up again.
+
+Detailed routing was not started. The leaf takes the same fix as the tile, in
+its floorplan and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Cell area (um2)
+     - Overflow
+   * - stitched
+     - -0.043
+     - -0.251
+     - -0.111
+     - 1,105.1
+     -
+   * - clock tree, repaired
+     - -0.114
+     - -2.251
+     - -0.014
+     - 1,242.7
+     -
+   * - global route, 5 iterations
+     - -0.170
+     - -7.190
+     - -0.021
+     - 1,242.7
+     - 28,104
+
+The clock tree stage inserted 1,271 hold buffers. Not checked: detailed
+routing and everything after it. The figures rest on placement and
+global-route parasitics and on the memories' typical view, derated by 10%,
+so they are estimates.

@@ -1,0 +1,87 @@
+Tile: global route overflows over the macros
+============================================
+
+The tile was routed globally on M2 to M5 from its clock tree database, with
+the platform's 25% capacity reduction on every layer. The router did not clear
+its overflow. After 50 iterations (about 13 minutes) it took the clock's
+non-default rule off and started again, and the run was stopped after 25
+minutes. With 5 iterations it ends at::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              191508         76375           39.88%             6 /  1 / 19138
+    M3              238027         90185           37.89%             1 /  5 / 2749
+    M4              187624         50171           26.74%             5 /  1 / 7339
+    M5              168971         33858           20.04%             1 /  4 / 758
+    Total           786130        250589           31.88%            13 / 11 / 29984
+    report: route_global wns_ns -0.402
+
+A run with a 5% reduction went through the same two rounds of iterations
+without finishing.
+
+Diagnosis
+---------
+
+The congestion report was sorted by place against the macro outlines. The band
+below the macros (y < 24.5 um) holds 36 units of overflow, the channels 1,996
+and the area over the macros 17,647, nearly all of it horizontal on M2 and M4,
+which the macros block. Two floorplan changes were tried on scratch copies
+through placement, with the placement stage's 5-iteration estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Channel (um)
+     - Band (um)
+     - Overflow
+   * - as built
+     - 8.8
+     - 23.0
+     - 28,956
+   * - wider channels
+     - 14.3
+     - 23.0
+     - 28,714
+   * - taller band
+     - 8.8
+     - 40.3
+     - 31,699
+
+Neither moved it, so capacity in the channels or the band is not the cause.
+The nets that carry the overflow join memories in different channels and are
+driven from a third. For example, the write data bit ``wd_in[75]`` of the
+memories in channels 0 and 1 is driven by a ``BUFx5`` that the placer put in
+channel 3, at (150.7, 81.0) um::
+
+    net2900 -> u_mem_b1_c0.u_ram/wd_in[75], u_mem_b0_c1.u_ram/wd_in[75], u_mem_b0_c0.u_ram/wd_in[75]
+    driver place2900 BUFx5_ASAP7_75t_L at 150.714 81.0
+
+Its only legal path runs 60 um down a channel, across the band and up again,
+so the router takes the straight line over the macros and keeps the overflow.
+The placer does not see that nothing horizontal may cross the macro row below
+M6, and it spreads the write-data and address buffers into the channels.
+
+A trial detailed route on the congested guides also stopped at the ports::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net in_best[0] in worker of routeBox ( 135660 0 ) ( 139650 3990 ).
+
+29 of the tile's M5 port pins lie on or within one spacing of an M5 supply
+strap, which runs to the die edge, so those pins cannot be reached.
+
+Fix
+---
+
+Detailed routing was not started in the flow. Two changes are needed ahead of
+routing, both in the floorplan and placement:
+
+* Keep logic that serves more than one channel out of the channels, with
+  placement blockages over the channels above the bank mux, or with the
+  write-data and address trees driven from the band.
+* Place the port pins clear of the M5 straps, or on M3, which no strap uses.
+
+A trial with hard blockages over the whole channels failed legalization
+(DPL-0036, then DPL-0033), because repair puts buffers beside the memory pins.
+
+Not checked: detailed routing, antennas, extraction and everything after it.
+The timing figures rest on global-route parasitics and on the memories'
+typical view, derated by 10%, so they are estimates.
