@@ -14,27 +14,42 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 global_connect
 check_supplies
 
-# Lift the case analysis on scan_en and test_mode while the nets are
-# repaired, because repair skips a constant net and both switch on the
-# tester. Left unbuffered, scan_en reaches a thousand pins at a slew of
-# several ns, which also spoils the timing of every gate that it enters.
-unset_case_analysis [get_ports {scan_en test_mode}]
-
 # place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# fix slew, capacitance and fanout, then setup in mission mode
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-report_figures gpl
-repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-global_connect
+# Lift the case analysis on scan_en and test_mode while the nets are
+# repaired, because repair skips a constant net and both switch on the
+# tester. Left unbuffered, scan_en reaches a thousand pins at a slew of
+# several ns, which also spoils the timing of every gate that it enters.
+# The hop wires between partitions have no driver of the top's own, so they
+# are cut at the repeater length, or a 200 um hop reaches the next partition
+# at a slew of about 480 ps. The margin on slew and capacitance leaves room
+# for the moves of legalization.
+proc repair_nets {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -max_wire_length $::repeater_length -slew_margin $::repair_margin -cap_margin $::repair_margin
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  global_connect
+}
 
-# legalize
+repair_nets
+report_figures gpl
+
+# Legalize, then repair nets and setup on the legal placement, because
+# legalization moves some cells by up to 55 um and leaves their nets too
+# long. Setup is repaired after the new buffers are legal, since they move
+# as far, and the few cells that it changes are legalized last.
 detailed_placement
 improve_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+global_connect
+detailed_placement
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {
   utl::error FLW 30 "placement is not legal"
@@ -60,6 +75,8 @@ report_checks -corner slow -path_delay max -group_path_count 30 -endpoint_path_c
 report_checks -corner fast -path_delay min -group_path_count 10 -digits 1 > $report_dir/place_hold.rpt
 report_tns -digits 1
 report_wns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+puts "report: place electrical violations [regexp -all -line {VIOLATED} [read [open $report_dir/place_electrical.rpt]]]"
 report_design_area
 save_stage
 

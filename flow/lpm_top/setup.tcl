@@ -28,6 +28,11 @@ set strap_offset 0.3
 set place_density 0.50
 set setup_margin 10
 
+# longest unbuffered wire after repair, in um, and the margin on slew and
+# capacitance limits, in percent
+set repeater_length 100
+set repair_margin 20
+
 # The partitions' early abstracts lie beside this level's build folder, a LEF
 # and one Liberty model per corner.
 proc partition_views {master} {
