@@ -13,7 +13,7 @@ Result
 ------
 
 The figures below are from the abstracts of the placed tile (170.1 x 109.08
-um) and the placed leaf (186.732 x 109.08 um). Both are taller than the
+um) and the placed leaf (186.732 x 93.96 um). The tile is taller than the
 plan's 100 um, and the leaf is 16.6 um wider than a tile.
 
 .. list-table::
@@ -22,45 +22,45 @@ plan's 100 um, and the leaf is 16.6 um wider than a tile.
    * - Item
      - Value
    * - Die
-     - 351.378 x 430.380 um
+     - 351.378 x 415.260 um
    * - Core margin
      - 0.54 um on every side
    * - Spine
-     - 199.26 um tall, y 115.56 to 314.82
+     - 184.14 um tall, y 115.56 to 299.70
    * - Channel between the tiles of a row
      - 10.016 um
    * - Channel between a tile and the spine
      - 5.94 um
    * - ``u_tile0`` R0, ``u_tile1`` MY
-     - x 0.584 and 180.700, y 320.760
+     - x 0.584 and 180.700, y 305.640
    * - ``u_tile3`` MX, ``u_tile2`` R180
      - x 0.584 and 180.700, y 0.540
    * - ``u_leaf`` R0
-     - x 164.092 to 350.824, y 115.560 to 224.640
+     - x 164.092 to 350.824, y 115.560 to 209.520
    * - Result macros MY, R0, MY, R0
-     - x 180.700, 219.944, 253.194, 292.438, y 230.832
+     - x 180.700, 219.944, 253.194, 292.438, y 215.712
    * - Egress band east of the result row
      - 25.15 um
    * - Root macros MY, R0
-     - x 10.584 and 36.908, y 131.904
+     - x 10.584 and 36.908, y 124.368
    * - Clock gates and enable registers
-     - x 172.206 to 179.226, y 225.72 to 226.26, 10.8 um from the die centre
+     - x 172.206 to 179.226, y 210.60 to 211.14, 3.3 um from the die centre
    * - ``clk`` pin
      - north edge, x 175.680 on M7
    * - ``req_*`` pins
-     - west edge, y 134.7 to 295.7, 1.248 um pitch on M4
+     - west edge, y 127.1 to 288.1, 1.248 um pitch on M4
    * - ``res_*`` pins
-     - east edge, y 232.9 to 312.8, 1.248 um pitch on M4
+     - east edge, y 217.8 to 297.6, 1.248 um pitch on M4
 
 The spine is set by the east stack, leaf height plus one spine channel plus
-the 84 um result macros (109.08 + 5.94 + 84 = 199.02 um, rounded up to 199.26
+the 84 um result macros (93.96 + 5.94 + 84 = 183.90 um, rounded up to 184.14
 on the row grid). The root pair needs only 166.6 + 2 x 5.94 = 178.5 um.
 
 Hop lengths, from the centre of one partition's ``out_*`` pins to the centre
 of the next one's ``in_*`` pins, as the floorplan stage prints them::
 
    floorplan: hop u_tile0 to u_tile1, 47.3 um
-   floorplan: hop u_tile1 to u_tile2, 211.4 um
+   floorplan: hop u_tile1 to u_tile2, 196.3 um
    floorplan: hop u_tile2 to u_tile3, 47.3 um
    floorplan: hop u_tile3 to u_leaf, 28.3 um
 
@@ -104,11 +104,12 @@ each tile stay off track until the tile's pins are placed on its own tracks.
 
 The leaf is wider than a tile, so it no longer fits above tile 2. It stands
 flush with the east edge of the core, covers the centre column below the
-result row and reaches 6.6 um beyond it into the west half. The hop from tile 1 to tile 2 then crosses the
-result row and the leaf on M6 and M7 instead of a free column, and the die
-centre falls inside the leaf. The clock gates therefore go to the nearest
-pair of free rows, between the leaf and the result row, 10.8 um from the
-centre.
+result row and reaches 6.6 um beyond it into the west half. The hop from
+tile 1 to tile 2 then crosses the result row and the leaf on M6 and M7
+instead of a free column. With the 109.08 um leaf the die centre fell inside
+the leaf, so the clock gates now go to the nearest pair of free rows, which
+lie between the leaf and the result row (10.8 um from the centre then, 3.3
+um with the 93.96 um leaf).
 
 .. list-table::
    :header-rows: 1
@@ -131,10 +132,16 @@ centre.
      - 189.54
      - 10.020, 5.94
      - clean, grid connected
-   * - Real abstracts
+   * - Placed tile and leaf
      - 170.1 x 109.08, leaf 186.732 x 109.08
      - 351.378 x 430.380
      - 199.26
+     - 10.016, 5.94
+     - clean, grid connected
+   * - Leaf band narrowed
+     - 170.1 x 109.08, leaf 186.732 x 93.96
+     - 351.378 x 415.260
+     - 184.14
      - 10.016, 5.94
      - clean, grid connected
 

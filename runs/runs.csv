@@ -13,3 +13,10 @@ tile_global_route,lpm_tile,route,-0.402,-9.069,-0.059,29984,,1437.0,12050,20.5,3
 leaf_stitch,lpm_leaf,stitch,-0.043,-0.251,-0.111,,,1105.1,9273,12.5,33b1657,one chain of 1657 flops from scan_in by nearest neighbour
 leaf_cts,lpm_leaf,cts,-0.114,-2.251,-0.014,,,1242.7,10754,14.1,c1fe434,memories 10 to 17 ps ahead of the mean; 1271 hold buffers; output registers within 24.1 ps
 leaf_global_route,lpm_leaf,route,-0.170,-7.190,-0.021,28104,,1242.7,10754,14.1,3fe7ae0,5 iterations at 25% reduction; M2 16399 and M4 11692 over the macros; detailed route not started
+top_synth,lpm_top,synth,,,,,,716.0,5472,,66114ce-dirty,4 tiles and leaf as black boxes and 6 SRAMs as cells; 990 flops and 5 ICGx1; plan 12000 cells
+top_floorplan,lpm_top,floorplan,,,,,,1058.1,,3.0,66114ce-dirty,die 351.4 x 415.3 um; spine 184.1 um; channels 10.0 and 5.9 um; cell area with taps; grid connected
+top_place_first,lpm_top,place,0.000,0.000,-0.010,0,,885.0,6189,3.1,fc389ee-dirty,slack +0.081; hop from tile 1 to tile 2 unbuffered at 482 ps slew; leaf 109.08 um tall; cells without taps
+top_place_repeaters,lpm_top,place,0.000,0.000,-0.010,0,,1001.8,6778,3.4,66114ce-dirty,slack +0.079; 100 um repeaters; 38 slew violations after legalization
+top_place_margin,lpm_top,place,0.000,0.000,-0.010,0,,992.9,6733,3.6,66114ce-dirty,slack +0.064; 20% repair margin; leaf 93.96 um tall; 15 slew violations
+top_place_late_repair,lpm_top,place,-0.039,-0.156,-0.010,0,,1014.7,6842,3.6,66114ce-dirty,repair after improvement; its buffers moved 48.6 um; result address path -39 ps
+top_place,lpm_top,place,0.000,0.000,-0.010,0,,1014.9,6842,3.6,ae6a03b,slack +0.019 from leaf_write to the result macros' address; gate check reporting only in a scratch build; ideal clocks
