@@ -22,35 +22,76 @@ proc standard_cell_area {} {
   return $area
 }
 
-# Lay out the core around a row of mirrored macro pairs along the north
-# edge, with the logic band below it. The channels are sized from the nets
-# that leave the busiest pair, counting read outputs that a mux of
-# read_mux_ways macros joins as one, and the band from the cell area at the
-# target utilization. Returns the die size.
-proc plan_macro_row {pairs} {
-  global site_width platform core_margin macro_halo_y target_utilization tap_area_share
-  global channel_track_use channel_min band_min read_mux_ways
-
-  # count the nets that leave each channel
-  set widest_pair 0
-  foreach pair $pairs {
-    set inputs {}
-    set outputs 0
-    foreach name $pair {
-      foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
-          continue
-        }
-        if {[$iterm isOutputSignal]} {
-          incr outputs
-        } else {
-          dict set inputs [$net getName] 1
+# Cells that join read outputs of two macros of a pair, such as a bank mux.
+# They stay in the pair's channel, and every other cell goes to the band.
+proc channel_cells {pair} {
+  set block [ord::get_db_block]
+  set joins [dict create]
+  foreach name $pair {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![[[$load getInst] getMaster] isBlock]} {
+          dict incr joins [[$load getInst] getName]
         }
       }
     }
-    set crossing [expr {[dict size $inputs] + $outputs / $read_mux_ways}]
-    set widest_pair [expr {max($widest_pair, $crossing)}]
+  }
+  set cells {}
+  dict for {name count} $joins {
+    if {$count >= 2} {
+      lappend cells [$block findInst $name]
+    }
+  }
+  return $cells
+}
+
+# Nets that join a pair's macros and channel cells to the rest of the block
+proc channel_nets {pair cells} {
+  set block [ord::get_db_block]
+  set inside [dict create]
+  foreach inst [concat [lmap name $pair {$block findInst $name}] $cells] {
+    dict set inside [$inst getName] 1
+  }
+  set nets [dict create]
+  foreach name [dict keys $inside] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![dict exists $inside [[$other getInst] getName]]} {
+          dict set nets [$net getName] 1
+          break
+        }
+      }
+    }
+  }
+  return [dict size $nets]
+}
+
+set channel_mouths {}
+
+# Lay out the core around a row of mirrored macro pairs along the north
+# edge, with the logic band below it. M2 and M4 are blocked over the macros,
+# so a net can pass from one channel to another only through the band. The
+# channels are sized from the nets that leave the busiest one, and the band
+# from the cell area at the target utilization. Returns the die size.
+proc plan_macro_row {pairs} {
+  global site_width platform core_margin macro_halo_y target_utilization tap_area_share
+  global channel_track_use channel_min band_min
+
+  # count the nets that leave each channel
+  set channel_cells {}
+  set widest_pair 0
+  foreach pair $pairs {
+    set cells [channel_cells $pair]
+    lappend channel_cells $cells
+    set widest_pair [expr {max($widest_pair, [channel_nets $pair $cells])}]
   }
   set tracks_per_um [expr {1.0 / 0.036 + 0.92 / 0.048}]
   set channel [snap [expr {$widest_pair / ($tracks_per_um * $channel_track_use)}] $site_width]
@@ -62,11 +103,10 @@ proc plan_macro_row {pairs} {
   set macro_height [ord::dbu_to_microns [$master getHeight]]
   set core_width [snap [expr {[llength $pairs] * (2 * $macro_width + $channel)}] $site_width]
 
-  # core height from the cell area at the target utilization, with taps
+  # band height from the cell area at the target utilization, with taps
   set cell_area [expr {[standard_cell_area] * (1.0 + $tap_area_share)}]
-  set macro_area [expr {2 * [llength $pairs] * $macro_width * $macro_height}]
-  set core_height [expr {($cell_area / $target_utilization + $macro_area) / $core_width}]
-  set core_height [expr {max($core_height, $macro_height + $band_min)}]
+  set band [expr {max($band_min, $cell_area / $target_utilization / $core_width)}]
+  set core_height [expr {$macro_height + $macro_halo_y + $band}]
 
   # Make the height a multiple of 2.16 um, the least common multiple of the
   # row height and the M4 pitch, and put the macro row on the M4 pitch as near
@@ -87,10 +127,168 @@ proc plan_macro_row {pairs} {
     -site asap7sc7p5t
   source $platform/openRoad/make_tracks.tcl
 
-  # macros
+  # macros, then the channels between them
   place_macro_pairs $pairs $core_margin $macro_y $channel
+  foreach pair $pairs cells $channel_cells {
+    fence_channel $pair $cells
+  }
+  feed_channels $pairs $channel_cells
 
   return [list $die_width $die_height]
+}
+
+# Fence the channel of a pair for its own cells, or block it softly if it has
+# none, so that global placement puts no other cell there, where it could
+# join two channels over the macros. The placement stage opens the channels
+# to the buffers that repair puts on their own nets.
+proc fence_channel {pair cells} {
+  global macro_halo_x
+  set block [ord::get_db_block]
+  lassign $pair left right
+  set halo [ord::microns_to_dbu $macro_halo_x]
+  set x0 [expr {[[[$block findInst $left] getBBox] xMax] + $halo}]
+  set x1 [expr {[[[$block findInst $right] getBBox] xMin] - $halo}]
+  set y0 [[[$block findInst $left] getBBox] yMin]
+  set y1 [[[$block findInst $left] getBBox] yMax]
+  if {[llength $cells] == 0} {
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+  } else {
+    set name channel_[llength [$block getRegions]]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+      $group addInst $inst
+    }
+  }
+  lappend ::channel_mouths [list [[[$block findInst $left] getBBox] xMax] [[[$block findInst $right] getBBox] xMin] $y0]
+  puts [format "floorplan: channel from x %.3f to %.3f um, %d cells" \
+    [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [llength $cells]]
+}
+
+# Give each channel a buffer of its own on a net that reaches into several.
+# The router joins pins at one height straight across the macros, where it
+# has no horizontal track and never looks as far as the band, so every net
+# must enter a channel from the band. The buffers' output nets are kept from
+# repair, whose rebuffering would otherwise remove the buffers and join the
+# channels again. The clock is left to the clock tree stage.
+proc feed_channels {pairs channel_cells} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set clock_net [[$block findBTerm clk] getNet]
+
+  # channel of every macro and channel cell
+  set channel_of [dict create]
+  set index 0
+  foreach pair $pairs cells $channel_cells {
+    foreach inst [concat [lmap name $pair {$block findInst $name}] $cells] {
+      dict set channel_of [$inst getName] $index
+    }
+    incr index
+  }
+
+  # loads of each net by channel
+  set buffers 0
+  set nets 0
+  foreach net [$block getNets] {
+    if {$net eq $clock_net || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [dict exists $channel_of $name]} {
+        dict lappend loads [dict get $channel_of $name] $iterm
+      }
+    }
+    if {[dict size $loads] < 2} {
+      continue
+    }
+    incr nets
+
+    # one buffer for each channel
+    dict for {index iterms} $loads {
+      set name channel_feed_${index}_$buffers
+      set feed_net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master $name]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $feed_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $feed_net
+      }
+      $feed_net setDoNotTouch 1
+      incr buffers
+    }
+  }
+  puts "floorplan: $buffers buffers feed $nets nets shared between channels"
+}
+
+# Place the feed buffers of each channel in the rows below its mouth, from
+# the top row down, clear of the taps. They are fixed there, so that the
+# nets between channels stay in the band.
+proc place_feed_buffers {} {
+  global macro_halo_y
+  set block [ord::get_db_block]
+  set site [ord::microns_to_dbu $::site_width]
+  set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
+    list [[$row getBBox] yMin] [[$row getBBox] xMin] [$row getOrient]
+  }]]
+  set index 0
+  foreach mouth $::channel_mouths {
+    lassign $mouth x0 x1 y0
+    set top [expr {$y0 - [ord::microns_to_dbu $macro_halo_y]}]
+    set buffers {}
+    foreach inst [$block getInsts] {
+      if {[string match channel_feed_${index}_* [$inst getName]]} {
+        lappend buffers [list [$inst getName] $inst]
+      }
+    }
+    set buffers [lmap entry [lsort -dictionary -index 0 $buffers] {lindex $entry 1}]
+    foreach row $rows {
+      lassign $row y row_x orient
+      if {$y + [ord::microns_to_dbu $::row_height] > $top || [llength $buffers] == 0} {
+        continue
+      }
+
+      # spans taken by taps in this row
+      set taken {}
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ne "NONE" && [$box yMin] <= $y && [$box yMax] > $y} {
+          lappend taken [list [$box xMin] [$box xMax]]
+        }
+      }
+      set x [expr {$row_x + (($x0 - $row_x + $site - 1) / $site) * $site}]
+      while {[llength $buffers] > 0} {
+        set buffer [lindex $buffers 0]
+        set width [[$buffer getMaster] getWidth]
+        if {$x + $width > $x1} {
+          break
+        }
+        set clear 1
+        foreach span $taken {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clear 0
+          }
+        }
+        if {$clear} {
+          $buffer setOrient $orient
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus FIRM
+          set buffers [lrange $buffers 1 end]
+          set x [expr {$x + $width}]
+        } else {
+          set x [expr {$x + $site}]
+        }
+      }
+    }
+    if {[llength $buffers] > 0} {
+      utl::error FLW 12 "no room for [llength $buffers] feed buffers below channel $index"
+    }
+    incr index
+  }
 }
 
 # Place mirrored macro pairs side by side from x_start, with their lower
@@ -167,6 +365,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus NONE
   }
 }
+
+# feed buffers below the channels
+place_feed_buffers
 
 # report the floorplan
 set cell_area [standard_cell_area]

@@ -7,14 +7,16 @@
 # pin at the middle.
 #
 # Channels. The leaf reads all eight columns at once, so no mux joins two
-# macros' outputs and each pair sends 256 read bits into the band, besides
-# the write data, address and enables. The channel width is computed from the
-# netlist as for a tile.
+# macros' outputs. A channel holds only the few compare cells that join two
+# read bits of its pair, and each net that the channels share gets a buffer
+# of its own below every channel, as in a tile. A channel sends 431 nets
+# into the band, among them 256 read bits, 2 enables and 138 shared macro
+# inputs, and at 65% track use needs 14.1 um.
 #
-# Band. At about 1,000 um2 of cells the channels alone hold the leaf's logic
-# below 54%, so the band takes its minimum height of 8 um. Unlike the tile's,
-# a 23 um band neither lowered the leaf's congestion nor helped its timing,
-# since its compare logic stays in the channels.
+# Band. All other logic lies in the band, together with every net between
+# channels. A band of 10 um, which the cell area gives at 54%, overflowed
+# by about 2,400 in the band itself. The band minimum of 18 um sets the
+# height: 191.5 x 104.8 um.
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {

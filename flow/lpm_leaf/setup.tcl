@@ -14,11 +14,13 @@ set place_density 0.62
 set target_utilization 0.54
 set tap_area_share 0.04
 set channel_track_use 0.65
-set read_mux_ways 1
 set channel_min 6.0
-set band_min 8.0
+set band_min 18.0
 set core_margin 0.54
 set pin_pitch 0.144
+
+# routing layers
+set max_routing_layer M5
 
 # M5 strap pitch and offset, in um
 set strap_pitch 2.976

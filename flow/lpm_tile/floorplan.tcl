@@ -6,22 +6,21 @@
 # die's centre line, and the clock pin at its middle.
 #
 # Channels. Each pair of macros faces one channel with 2 x 267 pins on M4.
-# Layers M1 to M4 are blocked over the macros, so every net of a pair leaves
-# its channel at the band end on the vertical layers M3 (0.036 um pitch) and
-# M5 (0.048 um pitch, 8% taken by the straps), about 47 tracks per um. With
-# the bank mux in the channel, a pair sends its 128 muxed read bits and the
-# inputs that its two macros share (write data, address, enables) into the
-# band, about 270 nets. At 65% track use that needs about 8.9 um. The
-# channel width is computed below from the netlist in the same way.
+# M1 to M4 are blocked over the macros, so a net can pass from one channel to
+# another only through the band. A channel therefore holds its own bank mux
+# alone (the cells that join the two banks' read bits), and each net that
+# the channels share, such as write data, address and the mux selects, gets
+# a buffer of its own below every channel. A channel then sends 326 nets
+# into the band, among them 138 shared macro inputs, 2 enables and 128 muxed
+# read bits. They leave on M3 (0.036 um pitch) and M5 (0.048 um pitch, 8%
+# taken by the straps), about 47 tracks per um, and at 55% track use need
+# 12.6 um. At 65% the channel mouths overflowed.
 #
-# Band. The core width is fixed by the macro row. The core height follows
-# from the standard-cell area after scan replacement at 54% utilization over
-# the core less the macros, but never leaves the band below band_min. Every
-# net between two channels must cross the band, since M2 and M4 are blocked
-# over the macros: 642 nets crossed the centre of the first placement, which
-# at about 28 usable horizontal tracks per um needs a band of about 22 um.
-# At about 1,200 um2 of cells the channels alone would hold the logic at
-# 54%, so the band minimum sets the height: 169 x 108 um.
+# Band. The core width is fixed by the macro row. Every net between two
+# channels crosses the band, since M2 and M4 are blocked over the macros:
+# 642 nets crossed the centre of the first placement, which at about 28
+# usable horizontal tracks per um needs a band of about 22 um. At about
+# 1,300 um2 of cells the band minimum sets the height: 185.4 x 109.1 um.
 
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
