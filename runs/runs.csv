@@ -20,3 +20,13 @@ top_place_repeaters,lpm_top,place,0.000,0.000,-0.010,0,,1001.8,6778,3.4,66114ce-
 top_place_margin,lpm_top,place,0.000,0.000,-0.010,0,,992.9,6733,3.6,66114ce-dirty,slack +0.064; 20% repair margin; leaf 93.96 um tall; 15 slew violations
 top_place_late_repair,lpm_top,place,-0.039,-0.156,-0.010,0,,1014.7,6842,3.6,66114ce-dirty,repair after improvement; its buffers moved 48.6 um; result address path -39 ps
 top_place,lpm_top,place,0.000,0.000,-0.010,0,,1014.9,6842,3.6,ae6a03b,slack +0.019 from leaf_write to the result macros' address; gate check reporting only in a scratch build; ideal clocks
+tile_feed_removed,lpm_tile,place,-0.004,-0.007,-0.104,12943,,1309.8,10410,17.5,48b3329-dirty,channels fenced and 9.7 um; gpl timing repair removed the 560 feed buffers
+tile_feed_kept,lpm_tile,place,-0.004,-0.007,-0.103,3904,,1293.2,10517,17.4,48b3329-dirty,feed buffers fixed below the mouths and their nets kept; overflow vertical at the mouths
+tile_channels_55,lpm_tile,place,-0.001,-0.001,-0.104,170,,1318.1,10851,16.1,48b3329-dirty,channels 11.5 um at 55% track use
+tile_cells_moved,lpm_tile,place,-0.004,-0.008,-0.104,247,,1318.1,10851,16.1,48b3329-dirty,macro clock pins out of the estimate; cross-channel cells moved to the band
+tile_routability,lpm_tile,place,0.000,0.000,-0.103,2,,1317.0,10686,15.2,40a606d,compares on the memory output; channels 12.6 um; die 185.4 x 109.1 um
+leaf_feed_removed,lpm_leaf,place,-0.070,-0.360,-0.104,26221,,1089.1,8874,17.2,48b3329-dirty,channels blocked; gpl timing repair removed the 548 feed buffers
+leaf_feed_kept,lpm_leaf,place,-0.005,-0.026,-0.104,10463,,1080.4,8925,17.1,48b3329-dirty,feed buffers fixed and kept; band 10.0 um overflowed
+leaf_band18,lpm_leaf,place,-0.001,-0.001,-0.104,711,,1078.9,9108,13.6,48b3329-dirty,band 18.7 um; macro clock pins out of the estimate
+leaf_cells_moved,lpm_leaf,place,-0.004,-0.006,-0.104,2,,1078.9,9108,13.6,48b3329-dirty,enable logic moved from the channels to the band
+leaf_routability,lpm_leaf,place,-0.005,-0.008,-0.104,0,,883.2,8094,10.4,40a606d,compares on the memory output; channels 14.1 um; die 191.5 x 104.8 um
