@@ -20,7 +20,7 @@ top_place_repeaters,lpm_top,place,0.000,0.000,-0.010,0,,1001.8,6778,3.4,66114ce-
 top_place_margin,lpm_top,place,0.000,0.000,-0.010,0,,992.9,6733,3.6,66114ce-dirty,slack +0.064; 20% repair margin; leaf 93.96 um tall; 15 slew violations
 top_place_late_repair,lpm_top,place,-0.039,-0.156,-0.010,0,,1014.7,6842,3.6,66114ce-dirty,repair after improvement; its buffers moved 48.6 um; result address path -39 ps
 top_place,lpm_top,place,0.000,0.000,-0.010,0,,1014.9,6842,3.6,ae6a03b,slack +0.019 from leaf_write to the result macros' address; gate check reporting only in a scratch build; ideal clocks
-tile_feed_removed,lpm_tile,place,-0.004,-0.007,-0.104,12943,,1309.8,10410,17.5,48b3329-dirty,channels fenced and 9.7 um; gpl timing repair removed the 560 feed buffers
+tile_feed_removed,lpm_tile,place,-0.004,-0.004,-0.104,12943,,1295.7,10365,17.5,48b3329-dirty,channels fenced and 9.7 um; gpl timing repair removed the 560 feed buffers
 tile_feed_kept,lpm_tile,place,-0.004,-0.007,-0.103,3904,,1293.2,10517,17.4,48b3329-dirty,feed buffers fixed below the mouths and their nets kept; overflow vertical at the mouths
 tile_channels_55,lpm_tile,place,-0.001,-0.001,-0.104,170,,1318.1,10851,16.1,48b3329-dirty,channels 11.5 um at 55% track use
 tile_cells_moved,lpm_tile,place,-0.004,-0.008,-0.104,247,,1318.1,10851,16.1,48b3329-dirty,macro clock pins out of the estimate; cross-channel cells moved to the band
