@@ -190,6 +190,20 @@ partitions:
      - 0.240
      - 0.330
 
+Checks on the last database
+---------------------------
+
+``signoff run signoff/lpm_top.toml --early`` on it passed lock, taps,
+constrained, exceptions and sdc::
+
+   note: 5 scan pins have no driver yet, which only an early run allows: scan_out[1], scan_out[2], scan_out[3] and 2 more
+   SIGNOFF PARTIAL lpm_top (not signed off): 5 passed
+
+``scripts/cell_mix.tcl`` passed (41 SLVT cells of 6,842, no hold buffers,
+channels of 10.02 and 5.94 um). ``scripts/check_floorplan.tcl`` passed every
+item but ``channels``, which also counts tiles 0 and 3, and tiles 1 and 2,
+as facing each other across the spine (196 um).
+
 Not checked
 -----------
 

@@ -188,10 +188,12 @@ place_macro -macro_name $tile1 -location [list $east_x $north_y] -orientation MY
 place_macro -macro_name $tile2 -location [list $east_x $core_margin] -orientation R180 -exact
 place_macro -macro_name $tile3 -location [list $west_x $core_margin] -orientation MX -exact
 
-# Leaf. It stands on the spine's south edge above tile 2, so the centre
-# column stays free for the hop from tile 1 to tile 2. Its orientation is
-# the one that brings its in_* pins to its south-west corner, next to the
-# out_* pins of tile 3.
+# Leaf. It stands on the spine's south edge above tile 2, which leaves the
+# centre column free for the hop from tile 1 to tile 2. A leaf wider than a
+# tile stands flush with the core's east edge instead and covers part of the
+# column, so that hop then crosses it on M6 and M7. Its orientation is the
+# one that brings its in_* pins to its south-west corner, next to the out_*
+# pins of tile 3.
 set pin_x 0.0
 set pin_y 0.0
 set pins 0
@@ -213,9 +215,9 @@ if {$leaf_x + $leaf_width > $core_east} {
 place_macro -macro_name $leaf -location [list $leaf_x $spine_bottom] -orientation $leaf_orientation -exact
 
 # Result macros. Two mirrored pairs in one row against the spine's north
-# edge, from the leaf's west edge eastwards, each pair's pin edges facing a
-# channel as wide as a spine channel. The egress logic fills the band left
-# between the row and the east edge.
+# edge, from the east column's west edge eastwards, each pair's pin edges
+# facing a channel as wide as a spine channel. The egress logic fills the
+# band left between the row and the east edge.
 set pair_gap [snap $spine_channel $site_width]
 set result_y [expr {$spine_top - $result_height}]
 set x $east_x
