@@ -204,10 +204,26 @@ channels of 10.02 and 5.94 um). ``scripts/check_floorplan.tcl`` passed every
 item but ``channels``, which also counts tiles 0 and 3, and tiles 1 and 2,
 as facing each other across the spine (196 um).
 
+A first drop analysis of the placed top (``analyze_power_grid -net VDD
+-corner slow -source_type BUMPS``, 16 um bumps at 50 um) counted only the
+top's own cells at the default activity, 19.3 mW, with no power in the
+SRAMs or the partitions::
+
+   Worstcase IR drop: 9.46e-03 V
+   Percentage drop  : 1.50 %
+
+The worst nodes are the five clock gates and their enable registers in the
+band between the leaf and the result row, where each gate drives a
+partition clock pin that the early models give about 0.9 pF. That load
+shrinks to a tree's root buffer once the partitions have their clock
+trees, and the cluster's drop should be taken again then, with the SRAMs'
+and partitions' power.
+
 Not checked
 -----------
 
 Clocks are ideal, so hold (-0.010 ns at the fast corner) and the port
 budgets' reference to the mean clock arrival are not judged here. The top's
-scan chain is not stitched. No IR drop was computed, and the electrical
-check counts the Liberty limits only.
+scan chain is not stitched. The drop analysis above left out the SRAMs and
+the partitions, so it is no IR figure for the top's 2% share, and the
+electrical check counts the Liberty limits only.
