@@ -24,9 +24,9 @@ the partitions' models give ``scan_out`` no timing arc, so the top's
      ...
    [ERROR FLW-0020] check_setup reports problems in the constraints
 
-The chains in the tile's and leaf's placed databases were not yet stitched
-when their models were written, and the models will carry the arc once
-they are. The runs below are therefore the same script in a scratch build
+The tile's placed database still drove ``scan_out`` from a tie cell when
+its model was written, so the arc should appear once the models are
+written from the stitched databases. The runs below are therefore the same script in a scratch build
 folder, with ``check_constraints`` reporting instead of stopping, on the
 committed flow's own floorplan and grid. The first run's netlist also had
 the black-box parameter overrides removed by hand, which synthesis now
