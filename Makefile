@@ -72,7 +72,8 @@ $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/stamps/$(2)
 endef
 
 # block_rules LEVEL SHORT
-# Floorplan to placement and the early abstract of a hardened partition.
+# Floorplan to placement and the early abstract of a hardened partition,
+# kept apart from the final views that the back end writes to abstract/.
 define block_rules
 $(1)_SDC ?= constraints/$(1)_func.sdc
 
@@ -80,14 +81,14 @@ $(call stage_rules,$(1),floorplan,floorplan,1_synth.v,2_floorplan.odb,flow/lib/s
 $(call stage_rules,$(1),pdn,pdn,2_floorplan.odb,3_pdn.odb,)
 $(call stage_rules,$(1),gpl,global_place,3_pdn.odb,4_1_gpl.odb,flow/lib/checks.tcl)
 $(call stage_rules,$(1),place,place,4_1_gpl.odb,4_place.odb,flow/lib/image.tcl)
-$(call stage_rules,$(1),abstract,abstract,4_place.odb,abstract/$(1).lef,)
+$(call stage_rules,$(1),abstract,abstract,4_place.odb,early/$(1).lef,)
 
 .PHONY: $(2)-floorplan $(2)-pdn $(2)-gpl $(2)-place $(2)-abstract
 $(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
 $(2)-pdn: $(BUILD)/$(1)/3_pdn.odb
 $(2)-gpl: $(BUILD)/$(1)/4_1_gpl.odb
 $(2)-place: $(BUILD)/$(1)/4_place.odb
-$(2)-abstract: $(BUILD)/$(1)/abstract/$(1).lef
+$(2)-abstract: $(BUILD)/$(1)/early/$(1).lef
 endef
 
 $(eval $(call synth_rules,lpm_tile,tile,))
@@ -106,3 +107,18 @@ ci-tile-gpl: tile-gpl
 
 # clock tree, routing and final views of the partitions
 -include flow/backend.mk
+
+# whole-design targets
+.PHONY: place checks signoff
+place: tile-place leaf-place top-place
+
+checks:
+	scripts/run_checks.sh
+
+# Rebuild every level to GDS, then run the sign-off of each level and the
+# project's own checks. Each level's verdict is kept in build/signoff/NAME.
+signoff: partitions top-final
+	signoff run signoff/lpm_tile.toml --out $(BUILD)/signoff/lpm_tile || true
+	signoff run signoff/lpm_leaf.toml --out $(BUILD)/signoff/lpm_leaf || true
+	signoff run signoff/lpm_top.toml --out $(BUILD)/signoff/lpm_top || true
+	scripts/run_checks.sh
