@@ -116,9 +116,12 @@ checks:
 	scripts/run_checks.sh
 
 # Rebuild every level to GDS, then run the sign-off of each level and the
-# project's own checks. Each level's verdict is kept in build/signoff/NAME.
+# project's own checks. Every level is run even when an earlier one fails,
+# and the target fails if any of them did.
 signoff: partitions top-final
-	signoff run signoff/lpm_tile.toml --out $(BUILD)/signoff/lpm_tile || true
-	signoff run signoff/lpm_leaf.toml --out $(BUILD)/signoff/lpm_leaf || true
-	signoff run signoff/lpm_top.toml --out $(BUILD)/signoff/lpm_top || true
-	scripts/run_checks.sh
+	status=0; \
+	for level in lpm_tile lpm_leaf lpm_top; do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	scripts/run_checks.sh || status=1; \
+	exit $$status
