@@ -372,7 +372,7 @@ partitions.
 Floorplan
 ---------
 
-The die is about 330 µm wide and 410 µm tall. A spine about 195 µm tall runs
+The die is about 370 µm wide and 415 µm tall. A spine about 185 µm tall runs
 west to east across the middle and contains the top logic, the top's macros
 and the leaf. The tiles are placed above and below it, so the hops run in a
 ring from the root through tiles 0, 1, 2 and 3 to the leaf. Requests enter on
@@ -409,15 +409,25 @@ height. The ingress and configuration logic lies between the root macros and
 the west edge, the root decode and wake logic between them and the centre, and
 the egress logic on the east edge beside the result macros.
 
-A tile is about 160 × 100 µm. Its eight macros form one row along the tile's
-outer edge as four mirrored pairs (MY, then R0), so that the pins of each pair
-face a shared channel of about 6 µm. Pin escapes rise to M5, which is free over
-the macros. A pair holds one column of both banks, so the bank mux sits in the
-pair's channel. The line register and decoders fill the band between the
-macro row and the spine-facing edge. The channels and the band are budgeted
-separately (see `Utilization`_), and the exact outline follows from the
-synthesized cell area at 54%. The leaf has the same arrangement, with its
-band sized from its own cell area.
+A tile is 185.4 × 109.1 µm (run ``tile_routability`` in ``runs/runs.csv``). Its
+eight macros form one row along the tile's outer edge as four mirrored pairs
+(MY, then R0), so that the pins of each pair face a shared channel. A pair
+holds one column of both banks, so the bank mux sits in the pair's channel.
+The line register and decoders fill the band between the macro row and the
+spine-facing edge. The leaf has the same arrangement and is 191.5 × 104.8 µm
+(run ``leaf_routability``).
+
+Nothing horizontal may cross a macro below M6, and partitions route only on
+M1 to M5, so every net must reach a channel from the band. A channel
+therefore holds only the cells that join the two read bits of its own pair
+(the bank mux in a tile, part of the entry compares in the leaf). Each net
+that several channels share, such as the write data, the address and the
+enables, gets one buffer per channel, fixed in the band just below the
+channel's mouth. A channel is sized for the nets that leave it at 55% of its
+vertical tracks, which gives 12.6 µm in the tile and 14.1 µm in the leaf, and
+the band for the nets that run between channels, 23.0 µm in the tile and
+18.7 µm in the leaf. The plan's single row with 6 µm channels and a band sized
+from the cell area did not route (``runs/lpm_tile_routability.rst``).
 
 The ``in_*`` and ``out_*`` pins of a tile are on its spine-facing edge, at the
 end nearest the die's north-south centre line, so that the mirrored copies
@@ -462,29 +472,27 @@ Utilization
 
 Utilization is the standard-cell area, taps included and fill excluded, over
 the core area less the macros. A ``fakeram_256x128`` is 16.72 × 84.0 µm, so a
-tile's eight macros take 11,236 µm². The row is 8 × 16.72 + 4 × 6 ≈ 158 µm
-wide, which with edge halos gives the 160 µm tile width.
+tile's eight macros take 11,236 µm². The plan sized the tile for about
+2,200 µm² of cells at 54%, with 6 µm channels and a band of about 13 µm.
 
-The four pair channels (4 × 6 × 84 = 2,016 µm²) hold the bank mux, the line
-register and the logic that works on one column, up to 54% of their area, that
-is about 1,090 µm² of cells. The band holds the rest at 54%, so its height is
-
-   *h* = (*A* − 1,090) / (0.54 × 160 µm)
-
-for a synthesized cell area *A*. With the estimate of about 2,200 µm² for
-22,000 cells, the band is about 13 µm and the tile 84 + 13 ≈ 97 µm plus halos,
-about 100 µm. The leaf, estimated at 19,000 cells (about 1,900 µm²), needs a
-band of about 9 µm. When synthesis gives the real *A* of each partition, its
-band height and outline are set from this formula.
+Synthesis gives about 1,000 µm² for the tile and about 600 µm² for the leaf,
+about half of the plan's estimates. The channels and the band are sized for
+routing (see `Floorplan`_), and they alone are larger than these cells can
+fill at 54%. The placed tile is at 15.2% and the placed leaf at 10.4%, and the
+target of 54% is not met. No logic is added to reach it.
 
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The width is 2 × 160 + 10 = 330 µm. The height is 2 × 100 + 2 × 6 + 195 =
-407 µm, about 410 µm with the die margins. The spine height comes from the
-167 µm root pair, and the leaf (100 µm) with the result row (84 µm) above it
-fits the same height. Both channel widths are within the specification's
-limit of 12 µm.
+The die follows from the partition outlines and the channels, and is
+computed by the top's floorplan script from the partitions' abstracts. The
+channel between the tiles of a row is 10 µm and the channel between a tile
+and the spine is 6 µm, both within the specification's limit of 12 µm. The
+spine is set by the east stack (the leaf, one spine channel and the 84 µm
+result macros) and holds the 167 µm root pair as well. The leaf is wider than
+a tile, so it stands flush with the east edge, and the hop from tile 1 to
+tile 2 crosses the result row and the leaf on M6 and M7. The current die is
+given in ``runs/lpm_top_floorplan.rst``.
 
 Latency
 ~~~~~~~
