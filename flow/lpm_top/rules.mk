@@ -5,20 +5,47 @@ TOP_THREADS := 4
 TOP := $(BUILD)/lpm_top
 lpm_top_SDC ?= constraints/lpm_top_func.sdc
 
-# the partitions' early abstracts, a LEF and a Liberty model per corner
-TOP_VIEWS := $(BUILD)/lpm_tile/abstract/lpm_tile.lef $(BUILD)/lpm_leaf/abstract/lpm_leaf.lef
-TOP_VIEW_LIBS = $(BUILD)/lpm_tile/abstract/*.lib $(BUILD)/lpm_leaf/abstract/*.lib
+# Partition views. The top reads a LEF and a Liberty model per corner of
+# each partition from its own folder. They are the partition's final views
+# once it has a final database and views beside it, and until then views
+# written here from its newest database with a stitched chain, so that
+# scan_out has an arc. Partition databases are read, never rebuilt, so no
+# rule of the partition is a prerequisite here.
+PARTITIONS := lpm_tile lpm_leaf
+PARTITION_VIEWS := slow typical fast abstract
+partition_db = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,4_2_stitch.odb 5_1_cts.odb 5_2_route.odb 5_3_eco.odb 6_final.odb)))
+partition_final = $(and $(wildcard $(BUILD)/$(1)/6_final.odb),$(wildcard $(BUILD)/$(1)/abstract/$(1)_slow.lib))
+view_file = $(if $(filter abstract,$(2)),$(1).lef,$(1)_$(2).lib)
+
+# partition_view MASTER VIEW
+define partition_view
+$(TOP)/stamps/view_$(1)_$(2): FORCE
+	@$(STAMP) $$@ "$(TOOLS)" final=$(call partition_final,$(1)) -- \
+	  $(if $(call partition_final,$(1)),$(BUILD)/$(1)/abstract/$(call view_file,$(1),$(2)),$(call partition_db,$(1)) \
+	  $(FLOW_LIB) flow/lpm_top/partition_views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc)
+
+$(TOP)/views/$(1)/$(call view_file,$(1),$(2)): $(TOP)/stamps/view_$(1)_$(2)
+ifneq ($(call partition_final,$(1)),)
+	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$(call view_file,$(1),$(2)) $$@
+else
+	@test -n "$(call partition_db,$(1))" || { echo "no stitched database of $(1)"; exit 1; }
+	@LEVEL=$(1) BUILD_DIR=$(TOP)/views/$(1) KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) SDC=constraints/$(1)_func.sdc \
+	  STAGE_INPUT=$(call partition_db,$(1)) STAGE_OUTPUT=$$@ VIEW=$(2) \
+	  $(RUN) lpm_top view_$(1)_$(2) $(TOP)/logs/view_$(1)_$(2).log $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/lpm_top/partition_views.tcl
+endif
+endef
+
+$(foreach master,$(PARTITIONS),$(foreach view,$(PARTITION_VIEWS),$(eval $(call partition_view,$(master),$(view)))))
+TOP_VIEWS := $(foreach master,$(PARTITIONS),$(foreach view,$(PARTITION_VIEWS),$(TOP)/views/$(master)/$(call view_file,$(master),$(view))))
 
 $(eval $(call synth_rules,lpm_top,top,lpm_tile lpm_leaf))
 
 # top_stage STAGE INPUT OUTPUT EXTRA_INPUTS
-# One OpenROAD stage of the top, run by its own script in flow/lpm_top. The
-# Liberty models are globbed when the recipe runs, so that a stamp never
-# depends on whether they existed when make read this file.
+# One OpenROAD stage of the top, run by its own script in flow/lpm_top.
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_VIEWS) FORCE
 	@$(STAMP) $$@ "$(TOOLS)" threads=$(TOP_THREADS) sdc=$(lpm_top_SDC) -- $(TOP)/$(2) \
-	  $(FLOW_LIB) flow/lpm_top/$(1).tcl flow/lpm_top/setup.tcl $(lpm_top_SDC) $(4) $(TOP_VIEWS) $(TOP_VIEW_LIBS)
+	  $(FLOW_LIB) flow/lpm_top/$(1).tcl flow/lpm_top/setup.tcl $(lpm_top_SDC) $(4) $(TOP_VIEWS)
 
 $(TOP)/$(3): $(TOP)/stamps/$(1)
 	@LEVEL=lpm_top BUILD_DIR=$(TOP) KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) SDC="$(lpm_top_SDC)" \
@@ -30,7 +57,27 @@ $(eval $(call top_stage,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl))
 $(eval $(call top_stage,pdn,2_floorplan.odb,3_pdn.odb,))
 $(eval $(call top_stage,place,3_pdn.odb,4_place.odb,flow/lib/checks.tcl))
 
-.PHONY: top-floorplan top-pdn top-place
+$(eval $(call top_stage,stitch,4_place.odb,4_2_stitch.odb,))
+$(eval $(call top_stage,clock_tree,4_2_stitch.odb,5_1_cts.odb,))
+$(eval $(call top_stage,route,5_1_cts.odb,5_2_route.odb,))
+$(eval $(call top_stage,finish,5_2_route.odb,6_final.odb,flow/lib/image.tcl))
+
+# layout stream from the final DEF, with the partitions' streams where they exist
+$(TOP)/stamps/gds: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ "$(TOOLS)" klayout="$(shell $(KLAYOUT) -v 2>/dev/null)" -- $(TOP)/6_final.def flow/lpm_top/gds.py \
+	  $(wildcard $(foreach master,$(PARTITIONS),$(BUILD)/$(master)/6_final.gds))
+
+$(TOP)/6_final.gds: $(TOP)/stamps/gds
+	@LEVEL=lpm_top BUILD_DIR=$(TOP) PARTITIONS="$(PARTITIONS)" \
+	  $(RUN) lpm_top gds $(TOP)/logs/gds.log $(KLAYOUT) -b -zz -r flow/lpm_top/gds.py
+
+.PHONY: top-views top-floorplan top-pdn top-place top-stitch top-cts top-route top-final top-gds
+top-views: $(TOP_VIEWS)
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-stitch: $(TOP)/4_2_stitch.odb
+top-cts: $(TOP)/5_1_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds

@@ -33,17 +33,17 @@ set setup_margin 10
 set repeater_length 100
 set repair_margin 20
 
-# The partitions' early abstracts lie beside this level's build folder, a LEF
-# and one Liberty model per corner.
+# The partitions' views, a LEF and one Liberty model per corner, which the
+# rules copy or write into this level's build folder
 proc partition_views {master} {
-  file join [file dirname $::build_dir] $master abstract
+  file join $::build_dir views $master
 }
 
 proc read_partition_lefs {} {
   foreach master $::partition_masters {
     set lef [file join [partition_views $master] $master.lef]
     if {![file exists $lef]} {
-      utl::error FLW 101 "no abstract $lef"
+      utl::error FLW 101 "no view $lef"
     }
     read_lef $lef
   }
