@@ -310,11 +310,37 @@ proc place_macro_pairs {pairs x_start y channel} {
 # Place pins along the bottom edge from x, stepping by pitch towards
 # direction (1 east, -1 west), in the order given
 proc place_bottom_pins {pins x pitch direction layer} {
+  set x [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
   foreach pin $pins {
+    if {$layer eq "M5"} {
+      set x [clear_of_straps $x $direction]
+    }
     place_pin -pin_name $pin -layer $layer -location [list $x 0.048] -pin_size {0.024 0.096}
     set x [expr {$x + $direction * $pitch}]
   }
   return $x
+}
+
+# Step an M5 pin off the supply straps, track by track. A pin under a strap
+# pair has no way into the core, which stops the detailed router (DRT-0255).
+proc clear_of_straps {x direction} {
+  set core_x [ord::dbu_to_microns [[ord::get_db_core] xMin]]
+  set keep_out [expr {0.072 + 0.012}]
+  while {1} {
+    set index [expr {floor(($x - $core_x - $::strap_offset) / $::strap_pitch)}]
+    set blocked 0
+    foreach k [list $index [expr {$index + 1}]] {
+      set start [expr {$core_x + $::strap_offset + $k * $::strap_pitch - $keep_out}]
+      set end [expr {$start + 0.312 + 2 * $keep_out}]
+      if {$x >= $start && $x <= $end} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      return $x
+    }
+    set x [expr {$x + $direction * 0.048}]
+  }
 }
 
 # Bits of a port in index order
