@@ -149,9 +149,13 @@ Review of the changed architecture
      - The tile's 13 µm band along 160 µm is 2,080 µm², smaller than the
        2,200 µm² of cells it was meant to hold.
      - Serious
-     - The pair channels and the band are budgeted separately, each at 54%,
-       and the outline follows from the synthesized cell area.
-     - ``runs/lpm_tile_place.rst``, ``scripts/check_floorplan.tcl``
+     - The pair channels and the band are budgeted separately. As built, the
+       channels are sized for the nets that leave them and the band for the
+       nets between channels (rows 16 and 17), and the synthesized cells
+       are about half the estimate, so the partitions reach 15% and 10%
+       against 54%. That target is open in the pending list.
+     - ``runs/lpm_tile_routability.rst``, ``runs/lpm_leaf_routability.rst``,
+       ``scripts/check_floorplan.tcl``
    * - 14
      - The partitions' port budgets had no figures, and the hop hold
        allowance counted the branch derate but not the skew between the
@@ -170,3 +174,87 @@ Review of the changed architecture
      - Serious
      - ``STRIDE`` is fixed at 7, and the cell figure is an estimate only.
      - ``python3 model/selftest.py`` (format-size check at strides 6, 7 and 8)
+
+Review of the changed floorplan and pipeline
+--------------------------------------------
+
+The partitions' floorplan, the compares moved into the memory cycle and the
+partition port budgets were worked through again once the first placements
+existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 16
+     - The plan's single macro row with 6 µm channels overflowed global
+       routing by about 29,000 on M1 to M5. The write data, address and
+       enables that all eight macros share joined pins at the same height on
+       every macro by straight segments across the macros, where M2 and M4
+       are blocked.
+     - Fatal
+     - Every net enters a channel only from the band. A channel holds only
+       its own pair's cells, and each shared net has one buffer per channel,
+       fixed below the channel's mouth. The tile is 185.4 × 109.1 µm and the
+       leaf 191.5 × 104.8 µm.
+     - ``runs/lpm_tile_routability.rst``, ``runs/lpm_leaf_routability.rst``,
+       the partitions' detailed routing (not yet run to completion)
+   * - 17
+     - 232 hop pins on M5 at a 0.144 µm pitch, of which about 30 to 44 sat
+       under the 2.976 µm supply straps, had no way into the core, and the
+       tile's detailed routing stopped (DRT-0255).
+     - Serious
+     - The pins are placed on the M5 tracks and stepped off the strap pairs.
+     - The tile's detailed routing (not yet run to completion)
+   * - 18
+     - The −115 ps input hold allowance needs about 14 delay cells per input
+       bit at the fast corner. The leaf has 117 inputs and about 880 µm² of
+       cells, so the delay cells alone are about 12% of its cell area,
+       against the 10% limit. The allowance stacks the full 100 ps skew on
+       top of ±30 ps at both port registers.
+     - Serious
+     - Open. Re-derive the allowance from the port registers' measured
+       window and the skew between partitions as measured, then size the
+       delay cells from the real cell areas.
+     - ``scripts/cell_mix.tcl`` on the routed leaf (not yet run)
+   * - 19
+     - The hop from tile 1 to tile 2 took 402 ps at the slow corner in the
+       top's first placement, 32 ps over its 215 ps wire budget. The larger
+       partitions lengthen it from about 196 µm to about 207 µm.
+     - Serious
+     - Open. A smaller input hold allowance (row 18) returns about 140 ps to
+       every input path. Otherwise the hop is registered in the spine with
+       one of the four spare cycles, and the wake windows are moved.
+     - The flat timing run across both levels (not yet run)
+   * - 20
+     - The feed nets into the channels are kept from repair, so no delay cell
+       can be added on them for the macros' 50 ps input hold. With the
+       memories clocked only 11 to 18 ps early, a port register feeding a
+       macro enable through its feed buffer may miss hold at the fast corner
+       by up to about 20 ps.
+     - Serious
+     - Open. Give each feed cell a sized delay, or allow hold repair on the
+       shared net ahead of the feed buffers, and measure the lead at the
+       fast corner.
+     - The partitions' sign-off timing at the fast corner (not yet run)
+   * - 21
+     - Tapping the SRAM clocks 80 ps early would take the tile's insertion
+       delay to about 625 ps, against 590 ps, and would turn the top's
+       +19 ps path into the result macros' address into a −61 ps one.
+     - Serious
+     - The specification takes the lead as measured, and both the macro
+       input hold and the paths out of the macros are timed against it.
+     - ``runs/lpm_tile_clock.rst``, the top's clock-tree run (not yet run)
+   * - 22
+     - Each channel's fixed select buffer drives 128 bank-mux inputs along
+       the 84 µm channel, about 90 to 125 fF, which may exceed the 320 ps
+       slew limit at the slow corner, and repair cannot touch the net.
+     - Not settled
+     - Open until measured.
+     - The tile's sign-off electrical check (not yet run)
+

@@ -310,9 +310,15 @@ The top's own flops are clocked by a tree that clock tree synthesis builds from
 the root buffer, ahead of the partition gates, balanced to the partitions'
 flops.
 
-In every level the SRAM clock pins are tapped about 80 ps ahead of the
-register sinks. This meets the macros' 50 ps input hold without delay cells and
-gives the same 80 ps to the path from the macro to the line register.
+The plan taps the SRAM clock pins about 80 ps ahead of the register sinks, to
+meet the macros' 50 ps input hold without delay cells. The partition clock
+tree feeds each channel's memories from a branch of their own, and the first
+tile tree put them 11 to 18 ps ahead of the registers' mean at the slow
+corner (``runs/lpm_tile_clock.rst``), not 80 ps. A lead of 80 ps would take
+the tile's insertion delay past 590 ps and would cost the top's path from the
+result stage's write decode to the result macros the same 80 ps. The lead is
+therefore taken as measured, and the hold at the macro inputs and the setup
+of the paths out of the macros are both timed against it.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -372,7 +378,7 @@ partitions.
 Floorplan
 ---------
 
-The die is about 370 µm wide and 415 µm tall. A spine about 185 µm tall runs
+The die is about 380 µm wide and 425 µm tall. A spine about 195 µm tall runs
 west to east across the middle and contains the top logic, the top's macros
 and the leaf. The tiles are placed above and below it, so the hops run in a
 ring from the root through tiles 0, 1, 2 and 3 to the leaf. Requests enter on
@@ -423,8 +429,8 @@ therefore holds only the cells that join the two read bits of its own pair
 (the bank mux in a tile, part of the entry compares in the leaf). Each net
 that several channels share, such as the write data, the address and the
 enables, gets one buffer per channel, fixed in the band just below the
-channel's mouth. A channel is sized for the nets that leave it at 55% of its
-vertical tracks, which gives 12.6 µm in the tile and 14.1 µm in the leaf, and
+channel's mouth. A channel is sized for the nets that leave it, at 55% of its
+vertical tracks in the tile (12.6 µm) and 65% in the leaf (14.1 µm), and
 the band for the nets that run between channels, 23.0 µm in the tile and
 18.7 µm in the leaf. The plan's single row with 6 µm channels and a band sized
 from the cell area did not route (``runs/lpm_tile_routability.rst``).
@@ -433,7 +439,7 @@ The ``in_*`` and ``out_*`` pins of a tile are on its spine-facing edge, at the
 end nearest the die's north-south centre line, so that the mirrored copies
 bring every hop to the middle of the die. The hops from tile 0 to tile 1 and
 from tile 2 to tile 3 cross the 10 µm channel, and the hop from tile 1 to
-tile 2 crosses the spine in a free column at the centre line. The tile's clock
+tile 2 crosses the result row and the leaf on M6 and M7. The tile's clock
 pin is in the middle of its spine-facing edge.
 
 Partitions route signals on M1 to M5, and the top on M1 to M7. M6 and M7 also
