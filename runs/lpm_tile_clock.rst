@@ -50,7 +50,11 @@ input instead of the two memory pins::
 About 195 ps is the earliest that a buffered wire of this length reaches, and
 the register tree is balanced near 210 ps, so the 80 ps lead is not met in
 this floorplan. The memories' 50 ps input hold is mended by delay cells
-instead.
+instead. The branch does not follow the register tree either: on a scratch
+copy with 14.3 um channels the registers' mean fell to 170 ps and the
+memories came 16 to 24 ps late. A lead that holds needs the memories' taps
+placed against the register tree's own arrivals, with delay on the register
+side, at the cost of insertion delay.
 
 Repair
 ------

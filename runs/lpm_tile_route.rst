@@ -68,16 +68,57 @@ A trial detailed route on the congested guides also stopped at the ports::
 29 of the tile's M5 port pins lie on or within one spacing of an M5 supply
 strap, which runs to the die edge, so those pins cannot be reached.
 
+Trials on scratch copies
+------------------------
+
+The fixes lie in the floorplan and placement, so they were tried on scratch
+copies of the project, each through placement and, where
+noted, the clock tree. All had 14.3 um channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow at placement
+     - Overflow after the tree
+   * - none
+     - 28,714
+     - not run
+   * - soft blockages over the channels
+     - 12,791
+     - not run
+   * - and buffers above the band that drive more than 20 um moved into it
+     - 5,495
+     - 9,046
+   * - soft blockages, and in place of the move a buffer at each channel's
+       mouth on every net that reaches memories in more than one channel
+       (478 buffers)
+     - 5,591
+     - not run
+
+The blockages and the moved buffers cut the overflow by four fifths, and it
+still sits over the macros on M2. What is left comes from buffers that repair
+adds after the move (hold buffers among them) and from repair's own buffer
+chains, such as ``load_slew3661`` at (120.0, 81.5) um driving ``place3042`` in
+channel 0. Global routing with ``-use_cugr`` on the unchanged tile was no
+better (34,384). The port pins were also found off the routing grid, which
+the detailed router reports for all 238 of them::
+
+    [WARNING DRT-0421] Term clk has no pins on routing grid
+    [WARNING DRT-0422] No routing tracks pass through the center of Term in_best[0].
+
 Fix
 ---
 
-Detailed routing was not started in the flow. Two changes are needed ahead of
-routing, both in the floorplan and placement:
+Detailed routing was not started in the flow. These changes are needed ahead
+of routing, in the floorplan and placement:
 
-* Keep logic that serves more than one channel out of the channels, with
-  placement blockages over the channels above the bank mux, or with the
-  write-data and address trees driven from the band.
-* Place the port pins clear of the M5 straps, or on M3, which no strap uses.
+* Keep logic that serves more than one channel out of the channels: soft
+  blockages over them, and every net that reaches memories in several
+  channels split at the channel mouths, with repair and hold repair kept from
+  putting buffers back above the band.
+* Place the port pins on their layer's tracks and clear of the M5 straps, or
+  on M3, which no strap uses.
 
 A trial with hard blockages over the whole channels failed legalization
 (DPL-0036, then DPL-0033), because repair puts buffers beside the memory pins.

@@ -30,3 +30,7 @@ leaf_feed_kept,lpm_leaf,place,-0.005,-0.026,-0.104,10463,,1080.4,8925,17.1,48b33
 leaf_band18,lpm_leaf,place,-0.001,-0.001,-0.104,711,,1078.9,9108,13.6,48b3329-dirty,band 18.7 um; macro clock pins out of the estimate
 leaf_cells_moved,lpm_leaf,place,-0.004,-0.006,-0.104,2,,1078.9,9108,13.6,48b3329-dirty,enable logic moved from the channels to the band
 leaf_routability,lpm_leaf,place,-0.005,-0.008,-0.104,0,,883.2,8094,10.4,40a606d,compares on the memory output; channels 14.1 um; die 191.5 x 104.8 um
+tile_scratch_channels,lpm_tile,place,0.000,0.000,-0.104,28714,,1297.6,10527,13.8,3fe7ae0,scratch copy; channels 14.3 um; overflow unchanged
+tile_scratch_band40,lpm_tile,place,0.000,0.000,-0.103,31699,,,,12.3,3fe7ae0,scratch copy; band 40.3 um; overflow unchanged
+tile_scratch_soft,lpm_tile,place,0.000,0.000,-0.104,12791,,,,,3fe7ae0,scratch copy; 14.3 um channels with soft blockages over them
+tile_scratch_moved,lpm_tile,cts,-0.095,-1.604,-0.010,9046,,1513.4,12146,16.1,3fe7ae0,scratch copy; soft blockages and cross-channel buffers moved to the band; 5495 at placement; 5 iterations after the tree
