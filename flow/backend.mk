@@ -1,7 +1,6 @@
 # Partition back end
 
 KLAYOUT ?= klayout
-CORNERS := slow typical fast
 
 # backend_rules LEVEL SHORT
 # Scan stitching to the final views of one partition, each stage redone when
@@ -23,7 +22,9 @@ $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
 	  $(RUN) $(1) gds $(BUILD)/$(1)/logs/gds.log $(KLAYOUT) -b -zz -r flow/lib/gds.py
 
 # Timing views, one session for each corner, and the abstract
-$(foreach corner,$(CORNERS),$(call view_rules,$(1),$(corner),$(1)_$(corner).lib))
+$(call view_rules,$(1),slow,$(1)_slow.lib)
+$(call view_rules,$(1),typical,$(1)_typical.lib)
+$(call view_rules,$(1),fast,$(1)_fast.lib)
 $(call view_rules,$(1),abstract,$(1).lef)
 
 .PHONY: $(2)-stitch $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds $(2)-views
