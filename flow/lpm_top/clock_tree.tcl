@@ -1,0 +1,442 @@
+# Top clock tree
+
+source flow/lib/common.tcl
+
+load_top_stage
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Estimate clock wires on M5, the lowest layer of the tree. The trunk and
+# branches on M6 and M7 have less resistance, so their estimates are high.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set row_height 0.27
+set site_width 0.054
+set tree_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_R
+
+proc um {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Place a clock buffer at a point, to be legalized later
+proc add_clock_buffer {name master input output point} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lassign $point x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Insert a buffer ahead of one pin, on a net of its own
+proc insert_ahead {name master iterm point} {
+  set input [$iterm getNet]
+  set output [clock_net ${name}_out]
+  $iterm disconnect
+  $iterm connect $output
+  add_clock_buffer $name $master $input $output $point
+}
+
+# find the clock port, the gates, the partitions and the memories
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+
+set gates {}
+set registers {}
+set memories {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend gates $inst
+  } elseif {[$master isBlock]} {
+    lappend memories $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+if {[llength $gates] != 5} {
+  utl::error FLW 150 "expected 5 partition clock gates on clk, found [llength $gates]"
+}
+puts "cts: clk reaches [llength $gates] gates, [llength $registers] registers and [llength $memories] memories"
+
+# Pair each gate with the partition that its output clocks
+set branches {}
+foreach gate $gates {
+  set partition ""
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set partition [$iterm getInst]
+      set tap $iterm
+    }
+  }
+  if {$partition eq ""} {
+    utl::error FLW 151 "[$gate getName] clocks no partition"
+  }
+  dict set branches [$partition getName] [list $gate $tap]
+}
+
+# Centre line between the two tile columns and the middle of the spine
+# channels, where the branches turn
+set tile_box [[$block findInst u_tile0] getBBox]
+set east_box [[$block findInst u_tile1] getBBox]
+set south_box [[$block findInst u_tile3] getBBox]
+set centre_x [expr {([um [$tile_box xMax]] + [um [$east_box xMin]]) / 2}]
+set north_y [expr {[um [$tile_box yMin]] - 3 * $row_height}]
+set south_y [expr {[um [$south_box yMax]] + 2 * $row_height}]
+
+set cluster [lindex [dict get $branches u_tile0] 0]
+set cluster_x [um [[$cluster getBBox] xMin]]
+set cluster_y [um [[$cluster getBBox] yMin]]
+set upper_row [expr {$cluster_y + $row_height}]
+
+# Trunk. A buffer at the mouth of the channel between tiles 0 and 1 drives
+# the wire down to the root buffer beside the gates.
+set trunk_net [clock_net clock_trunk]
+set root_net [clock_net clock_root]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+add_clock_buffer clock_trunk_buffer $tree_buffer $clock_net $trunk_net [list $centre_x [expr {$north_y + $row_height}]]
+add_clock_buffer clock_root_buffer BUFx16f_ASAP7_75t_L $trunk_net $root_net [list [expr {$cluster_x - 4.0}] $upper_row]
+
+# Branches. Every branch runs from its gate through a drive buffer in the
+# row above the gates and a corner buffer in a spine channel on the centre
+# line to its partition's clock pin. North-south legs are on M7 and
+# east-west legs on M6.
+# The tiles' second leg, corner to tap, which the leaf branch is given too
+set tile_legs {}
+foreach name {u_tile0 u_tile1 u_tile2 u_tile3} {
+  lassign [dict get $branches $name] gate tap
+  lassign [pin_point $tap] tap_x tap_y
+  set corner_y [expr {$tap_y > $cluster_y ? $north_y : $south_y}]
+  lappend tile_legs [expr {abs($tap_x - $centre_x) + abs($tap_y - $corner_y)}]
+}
+set tile_leg [expr {([tcl::mathop::+ {*}$tile_legs]) / [llength $tile_legs]}]
+
+set branch_nets {}
+dict for {name branch} $branches {
+  lassign $branch gate tap
+  lassign [pin_point $tap] tap_x tap_y
+  set gate_x [um [[$gate getBBox] xMin]]
+  set corner_y [expr {$tap_y > $cluster_y ? $north_y : $south_y}]
+  set drive_x $gate_x
+
+  # The leaf's corner moves along its channel until its second leg matches
+  # the tiles'
+  set corner_x $centre_x
+  if {![string match u_tile* $name]} {
+    set along [expr {$tile_leg - abs($tap_y - $corner_y)}]
+    set corner_x [expr {$tap_x > $centre_x ? $tap_x - $along : $tap_x + $along}]
+  }
+
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set leg_net [clock_net clock_branch_${name}_leg]
+  set tap_net [clock_net clock_branch_${name}_tap]
+  $tap disconnect
+  $tap connect $tap_net
+  add_clock_buffer clock_branch_${name}_drive $tree_buffer $gated_net $leg_net [list $drive_x $upper_row]
+  add_clock_buffer clock_branch_${name}_corner $tree_buffer $leg_net $tap_net [list $corner_x $corner_y]
+  lappend branch_nets $leg_net $tap_net
+  puts [format "cts: branch %s, drive at x %.1f, corner at %.1f %.1f, tap at %.1f %.1f" \
+    $name $drive_x $corner_x $corner_y $tap_x $tap_y]
+}
+
+# Memories. Their clock pins leave the root net for a branch of their own,
+# one buffer at the gates and one at each pair's pins. The pins of a pair
+# face each other across its channel, so one buffer serves both.
+set groups {}
+foreach pin $memories {
+  lassign [pin_point $pin] x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($x - $group_x) + abs($y - $group_y) < 20.0} {
+      lset groups $index [list [expr {($group_x + $x) / 2}] [expr {($group_y + $y) / 2}] [concat $members [list $pin]]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $x $y [list $pin]]
+  }
+}
+set memory_drives {}
+set index 0
+foreach group $groups {
+  lassign $group x y pins
+  set long_net [clock_net clock_memory_${index}_leg]
+  set net [clock_net clock_memory_$index]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  lappend memory_drives [add_clock_buffer clock_memory_${index}_drive $tree_buffer $root_net $long_net [list [expr {$cluster_x - 8.0}] $upper_row]]
+  add_clock_buffer clock_memory_${index}_buffer $tree_buffer $long_net $net [list $x [expr {$y - 1.5}]]
+  lappend branch_nets $long_net $net
+  incr index
+}
+puts "cts: [llength $memories] memory clock pins on [llength $groups] branches"
+
+# Registers. They leave the root net for the net of the top's own tree.
+set register_net [clock_net clock_registers]
+foreach iterm $registers {
+  $iterm disconnect
+  $iterm connect $register_net
+}
+set register_root [add_clock_buffer clock_registers_root $tree_buffer $root_net $register_net [list [expr {$cluster_x - 12.0}] $upper_row]]
+
+# Double width and spacing on the trunk and branches, which carry the
+# partitions' clocks over 100 um or more
+create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [concat [list $trunk_net $root_net] $branch_nets] {
+  assign_ndr -ndr clock_double -net [$net getName]
+}
+
+# Legalize the hand-placed buffers before the tree is built around them
+detailed_placement
+estimate_parasitics -placement
+
+# Build the top's own tree on its register net alone, so that the trunk,
+# the branches and the memory branches are not buffered again
+clock_tree_synthesis -clk_nets clock_registers -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+detailed_placement
+estimate_parasitics -placement
+
+# Time the tree from here on. Sourcing the constraints again moves every
+# port budget onto the register nearest the mean arrival.
+set ::clock_tree_built 1
+set_propagated_clock [get_clocks clk]
+
+# Partition flops lie behind each tap by the clock tree path of its view
+proc internal_latency {master} {
+  set file [open [file join [partition_views $master] ${master}_slow.lib]]
+  set text [read $file]
+  close $file
+  set latencies {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {[regexp $pattern $text -> value]} {
+      lappend latencies $value
+    }
+  }
+  if {[llength $latencies] != 2} {
+    utl::error FLW 152 "no clock tree path in the slow view of $master"
+  }
+  return $latencies
+}
+
+proc arrival {pin} {
+  get_property [get_pins $pin] arrival_max_rise
+}
+
+proc tap_arrivals {} {
+  set arrivals {}
+  dict for {name branch} $::branches {
+    lassign $branch gate tap
+    dict set arrivals $name [arrival $name/clk]
+  }
+  return $arrivals
+}
+
+# mean arrival of the partitions' flops at the slow corner
+proc partition_mean {} {
+  set sum 0.0
+  set count 0
+  dict for {name tap_arrival} [tap_arrivals] {
+    lassign [internal_latency [[[[ord::get_db_block] findInst $name] getMaster] getName]] low high
+    set sum [expr {$sum + $tap_arrival + ($low + $high) / 2}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+proc register_mean {} {
+  mean_clock_arrival clk slow
+}
+
+# Balance the top's registers to the partitions' flops by a delay chain
+# ahead of the tree's root, one buffer at a time, measured after each
+set chain 0
+set step 20.0
+set root_input [$register_root findITerm A]
+set point [list [expr {$cluster_x - 16.0}] $upper_row]
+while {$chain < 40} {
+  set gap [expr {[partition_mean] - [register_mean]}]
+  if {$gap < $step / 2} {
+    break
+  }
+  set before [register_mean]
+  insert_ahead clock_registers_delay_$chain $delay_buffer $root_input $point
+  set root_input [[$block findInst clock_registers_delay_$chain] findITerm A]
+  estimate_parasitics -placement
+  set step [expr {[register_mean] - $before}]
+  incr chain
+}
+puts [format "cts: %d delay buffers ahead of the register tree, partitions' flops %.1f ps, registers %.1f ps" \
+  $chain [partition_mean] [register_mean]]
+
+# Lead the registers by about 80 ps at every memory. Each memory branch
+# gets delay buffers until it reaches that lead.
+set memory_lead 80.0
+foreach drive $memory_drives {
+  set input [$drive findITerm A]
+  set pins {}
+  set net [[[$block findInst [string map {_drive _buffer} [$drive getName]]] findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend pins [[$iterm getInst] getName]/clk
+    }
+  }
+  set count 0
+  set step 20.0
+  while {$count < 40} {
+    set lead [expr {[register_mean] - [arrival [lindex $pins 0]]}]
+    if {$lead - $step / 2 < $memory_lead} {
+      break
+    }
+    insert_ahead [$drive getName]_delay_$count $delay_buffer $input [list [expr {$cluster_x - 20.0}] $upper_row]
+    set input [[$block findInst [$drive getName]_delay_$count] findITerm A]
+    estimate_parasitics -placement
+    set step [expr {$lead - [register_mean] + [arrival [lindex $pins 0]]}]
+    incr count
+  }
+  puts [format "cts: %s behind %d delay buffers" [$drive getName] $count]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Report the taps, the flops and the memories at the slow corner
+proc report_tree {stage} {
+  set taps [tap_arrivals]
+  set values [dict values $taps]
+  dict for {name value} $taps {
+    puts [format "cts: %s tap %s at %.1f ps" $stage $name $value]
+  }
+  set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  puts [format "cts: %s taps within %.1f ps" $stage $tap_spread]
+
+  set registers {}
+  set named {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in {lpm_tile lpm_leaf fakeram7_2048x39 fakeram7_256x256}} {
+      continue
+    }
+    lappend registers [get_property $pin arrival_max_rise]
+    lappend named [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $named] 0 4] {
+    puts [format "cts: %s late register %s at %.1f ps" $stage [lindex $entry 1] [lindex $entry 0]]
+  }
+  set earliest [tcl::mathfunc::min {*}$registers]
+  set latest [tcl::mathfunc::max {*}$registers]
+  puts [format "cts: %s top registers %.1f to %.1f ps, mean %.1f ps" $stage $earliest $latest [register_mean]]
+
+  # flat skew and insertion, with the partitions' flops at tap plus view
+  dict for {name value} $taps {
+    lassign [internal_latency [[[[ord::get_db_block] findInst $name] getMaster] getName]] low high
+    set earliest [expr {min($earliest, $value + $low)}]
+    set latest [expr {max($latest, $value + $high)}]
+  }
+  puts [format "cts: %s all flops %.1f to %.1f ps, skew %.1f ps, insertion %.1f ps" \
+    $stage $earliest $latest [expr {$latest - $earliest}] $latest]
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set value [arrival [$inst getName]/clk]
+      puts [format "cts: %s memory %s at %.1f ps, %.1f ps ahead of the registers' mean" \
+        $stage [$inst getName] $value [expr {[register_mean] - $value}]]
+    }
+  }
+}
+
+# Port registers against the mean arrival, which the port budgets count from
+proc report_port_registers {stage} {
+  set mean [register_mean]
+  set pins {}
+  foreach path [find_timing_paths -from [get_ports {req_valid req_data[*]}] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to [get_ports {req_ready res_valid res_data[*]}] -path_delay max \
+    -group_path_count 10000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [get_property $path startpoint]]
+  }
+  set worst 0.0
+  set worst_name ""
+  set count 0
+  foreach name [lsort -unique $pins] {
+    set inst [get_cells -of_objects [get_pins $name]]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {[llength $clock_pin] != 1} {
+      continue
+    }
+    incr count
+    set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name [get_full_name $inst]
+    }
+  }
+  puts [format "cts: %s %d port registers, farthest %s at %+.1f ps from the mean %.1f ps" \
+    $stage $count $worst_name $worst $mean]
+}
+
+read_constraints
+puts [format "cts: root buffer output at %.1f ps" [arrival clock_root_buffer/Y]]
+report_tree tree
+report_port_registers tree
+
+# Repair setup at the slow corner and hold at the fast one
+set hold_margin 10
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+tee -variable placement_log {check_placement -verbose}
+if {[regexp {\[ERROR DPL} $placement_log]} {
+  utl::error FLW 153 "placement is not legal after clock tree repair"
+}
+puts "check: placement legal"
+global_connect
+estimate_parasitics -placement
+
+report_tree repaired
+report_port_registers repaired
+
+# gating checks on the partition clock gates
+foreach gate $gates {
+  set path [find_timing_paths -to [get_pins [$gate getName]/ENA] -path_delay max]
+  puts [format "cts: gate %s enable slack %.1f ps" [$gate getName] [get_property $path slack]]
+}
+
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $report_dir/cts_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/cts_hold.rpt
+report_checks -corner slow -path_delay max -to [get_pins *u_icg/ENA] \
+  -group_path_count 5 -digits 1 > $report_dir/cts_gates.rpt
+report_figures cts
+save_stage

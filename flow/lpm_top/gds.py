@@ -1,0 +1,89 @@
+# Top layout stream
+
+import os
+import sys
+
+import pya
+
+level = os.environ["LEVEL"]
+build_dir = os.environ["BUILD_DIR"]
+partitions = os.environ["PARTITIONS"].split()
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+def_file = os.path.join(build_dir, "6_final.def")
+out_file = os.path.join(build_dir, "6_final.gds")
+views_dir = os.path.join(build_dir, "views")
+partition_build = os.path.dirname(os.path.abspath(build_dir))
+
+# Read the DEF with the platform's layer map. The LEF paths are absolute,
+# because a relative path counts from the DEF's folder and a miss only warns.
+tech = pya.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+lef_dir = os.path.join(platform, "lef")
+options.lefdef_config.lef_files = (
+    [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")]
+    + [os.path.join(lef_dir, "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
+    + [os.path.join(lef_dir, "%s.lef" % macro) for macro in ("fakeram7_2048x39", "fakeram7_256x256")]
+    + [os.path.abspath(os.path.join(views_dir, name, name + ".lef")) for name in partitions]
+)
+options.lefdef_config.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(level)
+if top is None:
+    print("gds: no cell %s in %s" % (level, def_file))
+    sys.exit(1)
+print("gds: read %s" % def_file)
+
+# Empty every cell that the LEF made, so that the kit's layouts replace them.
+# Vias that the DEF made stay.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+
+for vt in ("R", "L", "SL"):
+    layout.read(os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt))
+
+# Merge each partition's own stream into its cell by name, so that the kit
+# cells inside it are shared with the top's. A partition without a stream
+# stays an empty cell, an abstract that the checks see only by its pins.
+abstracts = []
+for name in partitions:
+    stream_file = os.path.join(partition_build, name, "6_final.gds")
+    target = layout.cell(name)
+    if target is None:
+        continue
+    if not os.path.exists(stream_file):
+        abstracts.append(name)
+        print("gds: %s left as an abstract, no %s" % (name, stream_file))
+        continue
+    source = pya.Layout()
+    source.read(stream_file)
+    source_top = source.cell(name)
+    mapping = pya.CellMapping()
+    mapping.from_names(layout, target.cell_index(), source, source_top.cell_index())
+    mapping.create_missing_mapping(layout, target.cell_index(), source, source_top.cell_index())
+    target.copy_tree_shapes(source_top, mapping)
+    print("gds: %s merged from %s" % (name, stream_file))
+
+# Copy the design alone into the stream, so that unused kit cells stay out
+stream = pya.Layout()
+stream.dbu = layout.dbu
+stream.create_cell(level).copy_tree(top)
+
+# The memories have no layout in the kit and stay as black boxes
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty() and not cell.name.startswith("fakeram") and cell.name not in abstracts:
+        print("gds: cell %s has no layout" % cell.name)
+        errors += 1
+    if cell.name != level and cell.parent_cells() == 0:
+        print("gds: orphan cell %s" % cell.name)
+        errors += 1
+if errors:
+    print("gds: %d errors, nothing written" % errors)
+    sys.exit(1)
+
+stream.write(out_file)
+print("gds: %s, %d cells" % (out_file, stream.cells()))
