@@ -205,6 +205,38 @@ foreach iterm $registers {
 }
 set register_root [add_clock_buffer clock_registers_root $tree_buffer $root_net $register_net [list [expr {$cluster_x - 12.0}] $upper_row]]
 
+# The leaf's output registers stand in the channel under the leaf, which a
+# tree from the gates reaches only by one long wire across the leaf. They
+# get a tree of their own, fed by a wire of its own and balanced to the
+# main tree below.
+set leaf_name [lindex [lsearch -all -inline -not [dict keys $branches] u_tile*] 0]
+set leaf_bottom [um [[[$block findInst $leaf_name] getBBox] yMin]]
+set south_registers {}
+set south_x 0.0
+foreach iterm [$register_net getITerms] {
+  if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    lassign [pin_point $iterm] x y
+    if {$y < $leaf_bottom && [[$iterm getInst] getName] ne "clock_registers_root"} {
+      lappend south_registers $iterm
+      set south_x [expr {$south_x + $x}]
+    }
+  }
+}
+set south_drive ""
+if {[llength $south_registers] > 0} {
+  set south_x [expr {$south_x / [llength $south_registers]}]
+  set south_leg_net [clock_net clock_registers_south_leg]
+  set south_net [clock_net clock_registers_south]
+  foreach iterm $south_registers {
+    $iterm disconnect
+    $iterm connect $south_net
+  }
+  set south_drive [add_clock_buffer clock_registers_south_drive $tree_buffer $root_net $south_leg_net [list [expr {$cluster_x - 10.0}] $upper_row]]
+  add_clock_buffer clock_registers_south_root $tree_buffer $south_leg_net $south_net [list $south_x $south_y]
+  lappend branch_nets $south_leg_net
+  puts [format "cts: %d registers under the leaf on a tree of their own from x %.1f" [llength $south_registers] $south_x]
+}
+
 # Double width and spacing on the trunk and branches, which carry the
 # partitions' clocks over 100 um or more
 create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
@@ -218,8 +250,14 @@ estimate_parasitics -placement
 
 # Build the top's own tree on its register net alone, so that the trunk,
 # the branches and the memory branches are not buffered again
-clock_tree_synthesis -clk_nets clock_registers -root_buf $tree_buffer -buf_list [list $tree_buffer] \
-  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
+# Buffers every 50 um along the tree's wires keep a branch that skirts a
+# partition from running unbuffered for 150 um.
+set tree_nets clock_registers
+if {$south_drive ne ""} {
+  lappend tree_nets clock_registers_south
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $tree_buffer -buf_list [list $tree_buffer] \
+  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none -distance_between_buffers 50
 detailed_placement
 estimate_parasitics -placement
 
@@ -295,6 +333,45 @@ while {$chain < 40} {
 }
 puts [format "cts: %d delay buffers ahead of the register tree, partitions' flops %.1f ps, registers %.1f ps" \
   $chain [partition_mean] [register_mean]]
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Bring the tree under the leaf to the main tree's mean by delay buffers
+# ahead of its drive buffer
+if {$south_drive ne ""} {
+  set south_pins {}
+  set main_pins {}
+  foreach iterm $south_registers {
+    lappend south_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach iterm $registers {
+    if {$iterm ni $south_registers} {
+      lappend main_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set input [$south_drive findITerm A]
+  set count 0
+  set step 20.0
+  while {$count < 40} {
+    set gap [expr {[mean_arrival $main_pins] - [mean_arrival $south_pins]}]
+    if {$gap < $step / 2} {
+      break
+    }
+    insert_ahead clock_registers_south_delay_$count $delay_buffer $input [list [expr {$cluster_x - 24.0}] $upper_row]
+    set input [[$block findInst clock_registers_south_delay_$count] findITerm A]
+    estimate_parasitics -placement
+    set step [expr {$gap - [mean_arrival $main_pins] + [mean_arrival $south_pins]}]
+    incr count
+  }
+  puts [format "cts: tree under the leaf behind %d delay buffers, at %.1f ps against %.1f ps" \
+    $count [mean_arrival $south_pins] [mean_arrival $main_pins]]
+}
 
 # Lead the registers by about 80 ps at every memory. Each memory branch
 # gets delay buffers until it reaches that lead.
