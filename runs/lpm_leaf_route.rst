@@ -56,3 +56,36 @@ The clock tree stage inserted 1,271 hold buffers. Not checked: detailed
 routing and everything after it. The figures rest on placement and
 global-route parasitics and on the memories' typical view, derated by 10%,
 so they are estimates.
+
+After the channel fix
+---------------------
+
+With the channel fix described for the tile, the leaf's global route ended
+with no overflow after 9 iterations (20 s), and repair at global route took
+setup from -119 ps to -1 ps. The memory branch lands 19 to 27 ps after the
+registers' mean of 158.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Overflow
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Cell area (um2)
+   * - global route, before repair
+     - 0
+     - -0.119
+     - -2.694
+     - -0.013
+     - 1,004.1
+   * - global route, repaired
+     - 0
+     - -0.001
+     - -0.002
+     - -0.020
+     - 1,005.0
+
+Detailed routing left 3,271 violations after its first pass and 917 after
+its second.

@@ -126,3 +126,46 @@ A trial with hard blockages over the whole channels failed legalization
 Not checked: detailed routing, antennas, extraction and everything after it.
 The timing figures rest on global-route parasitics and on the memories'
 typical view, derated by 10%, so they are estimates.
+
+After the channel fix
+---------------------
+
+The floorplan and placement were then changed along these lines: each channel
+is fenced for its own bank mux, the nets that channels share get a buffer of
+their own fixed below each mouth, cross-channel cells are moved to the band
+before legalization, and the port pins sit on the M5 tracks clear of the
+straps. The whole back end was run again from that placement. The global
+router cleared its overflow in 8 iterations (34 s)::
+
+    M2              238629         52746           22.10%             0 /  0 /  0
+    M4              232692         69917           30.05%             0 /  0 /  0
+    Total           975975        265853           27.24%             0 /  0 /  0
+
+Repair at global route then took setup from -111 ps to -2 ps. The clock tree
+on this floorplan has a registers' mean of 173.4 ps, and the memory branch
+lands 12 to 20 ps after it, not ahead of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Overflow
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Cell area (um2)
+   * - global route, before repair
+     - 0
+     - -0.111
+     - -3.341
+     - -0.015
+     - 1,450.3
+   * - global route, repaired
+     - 0
+     - -0.002
+     - -0.002
+     - -0.012
+     - 1,451.4
+
+Detailed routing was started on this database. Its first pass left 6,880
+violations after 13 minutes on 4 threads.

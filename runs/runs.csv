@@ -34,3 +34,5 @@ tile_scratch_channels,lpm_tile,place,0.000,0.000,-0.104,28714,,1297.6,10527,13.8
 tile_scratch_band40,lpm_tile,place,0.000,0.000,-0.103,31699,,,,12.3,3fe7ae0,scratch copy; band 40.3 um; overflow unchanged
 tile_scratch_soft,lpm_tile,place,0.000,0.000,-0.104,12791,,,,,3fe7ae0,scratch copy; 14.3 um channels with soft blockages over them
 tile_scratch_moved,lpm_tile,cts,-0.095,-1.604,-0.010,9046,,1513.4,12146,16.1,3fe7ae0,scratch copy; soft blockages and cross-channel buffers moved to the band; 5495 at placement; 5 iterations after the tree
+tile_route_fixed,lpm_tile,route,-0.002,-0.002,-0.012,0,,1451.4,12046,16.7,481558e,after the channel fix; 8 global-route iterations; repaired at global route; memories 12 to 20 ps after the mean
+leaf_route_fixed,lpm_leaf,route,-0.001,-0.002,-0.020,0,,1005.0,9430,11.8,481558e,after the channel fix; 9 global-route iterations; repaired at global route; memories 19 to 27 ps after the mean
