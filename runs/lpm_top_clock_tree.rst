@@ -32,8 +32,8 @@ ps.
 
 Every figure here is an estimate at the slow corner, from placement
 parasitics with clock wires at M5's resistance, and from partition views
-written from the partitions' clock tree databases (tile 191.9 x 109.08 um,
-leaf 186.7 x 104.8 um) rather than from their final views.
+written from the partitions' clock tree databases (tile 185.4 x 109.1 um,
+leaf 191.5 x 104.8 um) rather than from their final views.
 
 Results
 -------

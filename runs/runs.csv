@@ -36,3 +36,7 @@ tile_scratch_soft,lpm_tile,place,0.000,0.000,-0.104,12791,,,,,3fe7ae0,scratch co
 tile_scratch_moved,lpm_tile,cts,-0.095,-1.604,-0.010,9046,,1513.4,12146,16.1,3fe7ae0,scratch copy; soft blockages and cross-channel buffers moved to the band; 5495 at placement; 5 iterations after the tree
 tile_route_fixed,lpm_tile,route,-0.002,-0.002,-0.012,0,,1451.4,12046,16.7,481558e,after the channel fix; 8 global-route iterations; repaired at global route; memories 12 to 20 ps after the mean
 leaf_route_fixed,lpm_leaf,route,-0.001,-0.002,-0.020,0,,1005.0,9430,11.8,481558e,after the channel fix; 9 global-route iterations; repaired at global route; memories 19 to 27 ps after the mean
+top_place_views,lpm_top,place,0.000,0.000,-0.010,0,,1315.9,16919,3.1,3cfa8e7,views written from the partitions' clock tree databases (tile 185.4 x 109.1 um and leaf 191.5 x 104.8 um); die 382.1 x 426.1 um; scan_out arcs present; cells with taps
+top_stitch,lpm_top,stitch,0.000,0.000,-0.008,,,1338.7,17082,3.1,3cfa8e7,chain 0 of 990 flops from scan_in[0] to scan_out[0]; about 3410 um
+top_cts,lpm_top,cts,0.000,0.000,0.010,,,1389.3,17437,3.2,3cfa8e7,taps within 10.2 ps; flat skew 151.4 ps; insertion 622.7 ps; port registers within 22.2 ps; gate enables 389 ps
+top_route_global,lpm_top,route,0.000,0.000,0.011,0,,1394.5,17472,3.2,3cfa8e7,M2 to M7; 15 extra iterations to no overflow; -0.078 ns before repair; cells with taps
