@@ -1,0 +1,86 @@
+Top routing
+===========
+
+``flow/lpm_top/route.tcl`` routes the top on the clock tree stage's database,
+and ``flow/lpm_top/finish.tcl`` fills it, writes ``6_final.odb``, ``.def`` and
+``.v``, extracts it and times both corners. ``flow/lpm_top/gds.py`` streams
+``6_final.gds`` from the final DEF with the platform's layer map. You run all
+three with ``make top-final``. Signals route on M2 to M7 and clocks on M4 to
+M7, with M1 left to the cells' pins and rails and M8 and M9 to the mesh. The
+partitions' abstracts block M1 to M5, so only M6 and M7 cross them.
+
+How these runs were made
+------------------------
+
+The top's stages read the partitions' views from ``build/lpm_top/views``.
+Each partition's final views are copied there once it has a final database
+with views beside it. Until then the rules write a LEF and one Liberty model
+per corner there from the partition's newest database with a stitched chain,
+each corner in a session of its own. This is what cleared the stop at the
+placement's constraint check, where the early models had no ``scan_out``
+arc::
+
+   check: constraints cover every endpoint
+
+The runs below used views written from ``build/lpm_tile/5_1_cts.odb`` (185.4
+x 109.1 um) and ``build/lpm_leaf/5_1_cts.odb`` (191.5 x 104.8 um), which give
+a die of 382.1 x 426.1 um. The partitions were being rebuilt in the same
+folder while the top ran, so ``make`` was given ``-o`` on the copied views to
+keep one set for the whole run. Every figure rests on those views and on the
+SRAMs' typical model, so all are estimates.
+
+Global route
+------------
+
+The global router needed 15 of its extra iterations to clear the overflow
+that its first pass left, and ended with none::
+
+   [INFO GRT-0303] Global routing runtime = 00:02:28
+   report: route overflow 0
+
+Setup at the slow corner was -78 ps on global-route parasitics before repair
+and met after it. The worst path after repair runs from the leaf's output
+register ``leaf_data[77]``, one of the latest registers of the top's tree at
+622 ps, to the address of result macro ``u_result_m2``, whose clock leads the
+registers by 80 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Cells with taps
+   * - Clock tree stage
+     - +0.003
+     - 0
+     - +0.010
+     - 17,437
+   * - Global route, before repair
+     - -0.078
+     - -0.893
+     - -0.002
+     - 17,437
+   * - Global route, repaired
+     - +0.0002
+     - 0
+     - +0.011
+     - 17,472
+
+The repaired figures by corner::
+
+   report: route_repaired slow setup 0.2 ps, hold 44.5 ps
+   report: route_repaired fast setup 273.6 ps, hold 10.6 ps
+
+Detailed route
+--------------
+
+The first pass of the detailed router took 19 minutes on four threads and
+left 3,003 violations, most of them on M2 (546 end-of-line keep-outs, 447
+to be checked again, 186 shorts) and M3::
+
+   [INFO DRT-0199]   Number of violations = 3003.
+   Total wire length = 231078 um.
+
+The second pass was down to 1,343 at 60%.
