@@ -74,8 +74,11 @@ dict for {name net} $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# Let the incremental global route end with local overflow, which it reports
+# around the new hold buffers. The detailed router settles it, and its own
+# violations are counted below.
 puts "eco: [dict size $changed] nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
 # route the changed nets
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
