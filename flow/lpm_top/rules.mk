@@ -6,33 +6,26 @@ TOP := $(BUILD)/lpm_top
 lpm_top_SDC ?= constraints/lpm_top_func.sdc
 
 # Partition views. The top reads a LEF and a Liberty model per corner of
-# each partition from its own folder. They are the partition's final views
-# once it has a final database and views beside it, and until then views
-# written here from its newest database with a stitched chain, so that
-# scan_out has an arc. Partition databases are read, never rebuilt, so no
-# rule of the partition is a prerequisite here.
+# each partition from its own folder. flow/lpm_top/partition_view.sh copies
+# the partition's final views there once it has a final database, and until
+# then writes them from its newest database with a stitched chain, so that
+# scan_out has an arc. The source is chosen when the rule runs, and no rule
+# of the partition is a prerequisite, so the partitions are never rebuilt
+# from here.
 PARTITIONS := lpm_tile lpm_leaf
 PARTITION_VIEWS := slow typical fast abstract
-partition_db = $(lastword $(wildcard $(addprefix $(BUILD)/$(1)/,4_2_stitch.odb 5_1_cts.odb 5_2_route.odb 5_3_eco.odb 6_final.odb)))
-partition_final = $(and $(wildcard $(BUILD)/$(1)/6_final.odb),$(wildcard $(BUILD)/$(1)/abstract/$(1)_slow.lib))
 view_file = $(if $(filter abstract,$(2)),$(1).lef,$(1)_$(2).lib)
 
 # partition_view MASTER VIEW
 define partition_view
 $(TOP)/stamps/view_$(1)_$(2): FORCE
-	@$(STAMP) $$@ "$(TOOLS)" final=$(call partition_final,$(1)) -- \
-	  $(if $(call partition_final,$(1)),$(BUILD)/$(1)/abstract/$(call view_file,$(1),$(2)),$(call partition_db,$(1)) \
-	  $(FLOW_LIB) flow/lpm_top/partition_views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc)
+	@source=$$$$(flow/lpm_top/partition_view.sh source $(BUILD) $(1) $(2)) && \
+	  $(STAMP) $$@ "$(TOOLS)" -- $$$$source flow/lpm_top/partition_view.sh \
+	  $(FLOW_LIB) flow/lpm_top/partition_views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc
 
 $(TOP)/views/$(1)/$(call view_file,$(1),$(2)): $(TOP)/stamps/view_$(1)_$(2)
-ifneq ($(call partition_final,$(1)),)
-	mkdir -p $$(@D) && cp $(BUILD)/$(1)/abstract/$(call view_file,$(1),$(2)) $$@
-else
-	@test -n "$(call partition_db,$(1))" || { echo "no stitched database of $(1)"; exit 1; }
-	@LEVEL=$(1) BUILD_DIR=$(TOP)/views/$(1) KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) SDC=constraints/$(1)_func.sdc \
-	  STAGE_INPUT=$(call partition_db,$(1)) STAGE_OUTPUT=$$@ VIEW=$(2) \
-	  $(RUN) lpm_top view_$(1)_$(2) $(TOP)/logs/view_$(1)_$(2).log $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/lpm_top/partition_views.tcl
-endif
+	@KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) \
+	  $(RUN) lpm_top view_$(1)_$(2) $(TOP)/logs/view_$(1)_$(2).log flow/lpm_top/partition_view.sh write $(BUILD) $(1) $(2) $$@
 endef
 
 $(foreach master,$(PARTITIONS),$(foreach view,$(PARTITION_VIEWS),$(eval $(call partition_view,$(master),$(view)))))

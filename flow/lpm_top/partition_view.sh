@@ -1,0 +1,53 @@
+#!/bin/bash
+# Partition view for the top
+#
+# Usage: partition_view.sh source|write BUILD MASTER VIEW [OUTPUT]
+# The source is the partition's final view once it has a final database,
+# else its newest database with a stitched chain, from which write makes
+# the view in an OpenROAD session of its own.
+
+set -euo pipefail
+
+mode=$1
+build=$2
+master=$3
+view=$4
+output=${5:-}
+
+if [ "$view" = abstract ]; then
+  file=$master.lef
+else
+  file=${master}_$view.lib
+fi
+
+# choose the source
+source=""
+if [ -f "$build/$master/6_final.odb" ] && [ -f "$build/$master/abstract/$file" ]; then
+  source=$build/$master/abstract/$file
+else
+  for stage in 4_2_stitch 5_1_cts 5_2_route 5_3_eco 6_final; do
+    if [ -f "$build/$master/$stage.odb" ]; then
+      source=$build/$master/$stage.odb
+    fi
+  done
+fi
+if [ -z "$source" ]; then
+  echo "partition_view: no stitched database or final view of $master in $build" >&2
+  exit 1
+fi
+
+if [ "$mode" = source ]; then
+  echo "$source"
+  exit 0
+fi
+
+# copy a final view, or write one from the database
+mkdir -p "$(dirname "$output")"
+if [ "${source##*.}" != odb ]; then
+  cp "$source" "$output"
+  echo "views: $output copied from $source"
+  exit 0
+fi
+LEVEL=$master BUILD_DIR=$(dirname "$output") SDC=constraints/${master}_func.sdc \
+  STAGE_INPUT=$source STAGE_OUTPUT=$output VIEW=$view \
+  openroad -no_init -no_splash -threads "$THREADS" -exit flow/lpm_top/partition_views.tcl
