@@ -87,5 +87,27 @@ registers' mean of 158.8 ps.
      - -0.020
      - 1,005.0
 
-Detailed routing left 3,271 violations after its first pass and 917 after
-its second.
+Detailed routing then converged in 41 minutes on 4 threads::
+
+    [INFO DRT-0199]   Number of violations = 3271.
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    report: route drc 0
+
+The passes left 3,271, 917, 711, 78, 9, 8, 8 and 0 violations. The leaf has
+145,448 um of signal wire (M2 26,484, M3 46,726, M4 40,952, M5 31,284) and
+81,697 vias.
+
+ECO
+---
+
+Extracted with the platform's rules, the routed leaf reads::
+
+    eco: routed setup 26.8 ps, hold -43.1 ps
+
+The worst hold paths end at ``stage0_data``, behind the inputs' -115 ps hold
+budget. The ECO's hold repair took them to -8.9 ps with 136 new cells and
+then stopped (RSZ-0064). The incremental global route that followed ended in
+GRT-0116 on local overflow around the new buffers, so the stage now lets it
+end with overflow and leaves it to the detailed router, whose violations it
+counts.

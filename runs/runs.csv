@@ -40,3 +40,4 @@ top_place_views,lpm_top,place,0.000,0.000,-0.010,0,,1315.9,16919,3.1,3cfa8e7,vie
 top_stitch,lpm_top,stitch,0.000,0.000,-0.008,,,1338.7,17082,3.1,3cfa8e7,chain 0 of 990 flops from scan_in[0] to scan_out[0]; about 3410 um
 top_cts,lpm_top,cts,0.000,0.000,0.010,,,1389.3,17437,3.2,3cfa8e7,taps within 10.2 ps; flat skew 151.4 ps; insertion 622.7 ps; port registers within 22.2 ps; gate enables 389 ps
 top_route_global,lpm_top,route,0.000,0.000,0.011,0,,1394.5,17472,3.2,3cfa8e7,M2 to M7; 15 extra iterations to no overflow; -0.078 ns before repair; cells with taps
+leaf_routed,lpm_leaf,route,0.000,0.000,-0.043,0,0,1005.0,9430,11.8,481558e,detailed route clean in 41 min; extracted setup +26.8 ps and hold -43.1 ps over both corners
