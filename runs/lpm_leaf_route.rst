@@ -111,3 +111,40 @@ then stopped (RSZ-0064). The incremental global route that followed ended in
 GRT-0116 on local overflow around the new buffers, so the stage now lets it
 end with overflow and leaves it to the detailed router, whose violations it
 counts.
+
+Final database and sign-off
+---------------------------
+
+The ECO's detailed route was stopped in its first pass at 250,129
+violations, which the full reroute of every net around the old wires causes,
+so the final database was written from the routed database without the ECO.
+Extracted, it reads::
+
+    report: final slow setup -3.5 ps, hold 41.9 ps
+    report: final fast setup 95.0 ps, hold -23.5 ps
+
+A whole sign-off run on it gave the following misses (drc had not ended when
+this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -5.0 ps at SS (8 endpoints, in_data into memory_write_data), hold
+       -19.8 ps at FF (125 endpoints) in both modes
+   * - electrical
+     - 5 pins over the 320 ps slew limit, worst place1301/A at 349 ps
+   * - parasitics
+     - 558 of 7,636 nets without full parasitics, all channel feed nets
+   * - equiv, rtl, structure, crossings, gatesim, power, ir
+     - no final netlist: the channel feed buffers and their nets share one
+       name (channel_feed_0_13), which the netlist reader rejects
+   * - routing, lvs, placement, grid, macros, corners, sdc, clocks,
+       constrained, exceptions, antenna
+     - pass, but each still has a pending row, which the run reports as a
+       failure
+
+Not checked: the fast-corner memory clock lag, the ECO on a routed database,
+and drc.
