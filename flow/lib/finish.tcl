@@ -21,6 +21,21 @@ if {[regexp {\[ERROR DPL} $placement_log]} {
 puts "check: placement legal with fill"
 global_connect
 
+# Rename nets that share a name with an instance, such as the channel feed
+# nets, since Yosys rejects a netlist in which a wire and a cell share a name
+set instance_names [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from their instances"
+
 # Write the database, DEF and netlist before extraction, which drops the
 # router's patches from the database
 set stem [file rootname $::env(STAGE_OUTPUT)]
