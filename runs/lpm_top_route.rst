@@ -83,4 +83,46 @@ to be checked again, 186 shorts) and M3::
    [INFO DRT-0199]   Number of violations = 3003.
    Total wire length = 231078 um.
 
-The second pass was down to 1,343 at 60%.
+The later passes brought the count down, quickly at first and then by one
+to three a pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations
+   * - 0
+     - 3,003
+   * - 1
+     - 420
+   * - 2
+     - 240
+   * - 5
+     - 45
+   * - 8
+     - 33
+   * - 10
+     - 30
+
+The first two passes took 19 and 21 minutes and the later ones between one
+and six, so the run had spent about 75 minutes in the detailed router at
+pass 11.
+
+What was not run
+----------------
+
+Detailed routing had not ended when this record was written, so no
+``5_2_route.odb`` and none of the finishing stage's outputs exist yet:
+``6_final.odb``, ``.def``, ``.v``, the extraction, the timing of both
+corners on extracted wires, the taps and flat skew on routed clock wires,
+the routed picture and ``6_final.gds``. The antenna check, which finds
+nothing by construction on ASAP7's LEF, did not run either. The stream
+script was tried on a DEF of the clock tree stage's database and wrote a
+stream of 100 cells, with both partitions left as empty cells because
+neither has a stream yet. Once they do, ``gds.py`` merges each one's stream
+into its cell by name. No sign-off check was run on the top.
+
+The router's remaining markers are not yet known by kind. If they stay,
+the next step is to read ``route_drc.rpt`` for their places, since the
+double width and spacing rule on the clock nets and the partitions' pins
+off the top's tracks are the likely sources.
