@@ -25,6 +25,12 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "fakeram7_256x256"
 
+# The leaf has 256 lines, so it ignores bit 8 of the line number on the hop
+[[allow]]
+what = "unread_input"
+names = ["in_node[8]"]
+reason = "the leaf memory has 256 lines and the interface specifies that bit 8 of the tile's line number is ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
