@@ -312,9 +312,11 @@ flops.
 
 The plan taps the SRAM clock pins about 80 ps ahead of the register sinks, to
 meet the macros' 50 ps input hold without delay cells. The partition clock
-tree feeds each channel's memories from a branch of their own, and the first
+tree feeds each channel's memories from a branch of their own. The first
 tile tree put them 11 to 18 ps ahead of the registers' mean at the slow
-corner (``runs/lpm_tile_clock.rst``), not 80 ps. A lead of 80 ps would take
+corner, and on the routable floorplan they come 12 to 27 ps after it, because
+the register tree got faster (``runs/lpm_tile_clock.rst``,
+``runs/lpm_leaf_route.rst``). Neither is the 80 ps lead. A lead of 80 ps would take
 the tile's insertion delay past 590 ps and would cost the top's path from the
 result stage's write decode to the result macros the same 80 ps. The lead is
 therefore taken as measured, and the hold at the macro inputs and the setup
