@@ -42,3 +42,4 @@ top_cts,lpm_top,cts,0.000,0.000,0.010,,,1389.3,17437,3.2,3cfa8e7,taps within 10.
 top_route_global,lpm_top,route,0.000,0.000,0.011,0,,1394.5,17472,3.2,3cfa8e7,M2 to M7; 15 extra iterations to no overflow; -0.078 ns before repair; cells with taps
 leaf_routed,lpm_leaf,route,0.000,0.000,-0.043,0,0,1005.0,9430,11.8,481558e,detailed route clean in 41 min; extracted setup +26.8 ps and hold -43.1 ps over both corners
 leaf_final,lpm_leaf,final,-0.004,-0.003,-0.024,0,0,1005.0,9430,11.8,8614ce0,no ECO; extracted slow setup -3.5 ps and fast hold -23.5 ps; sign-off routing and lvs pass; 558 channel feed nets without parasitics
+top_detail_route,lpm_top,route,0.000,0.000,0.011,0,30,1394.5,17472,3.2,3cfa8e7,detailed route not finished: 30 violations at pass 10 after about 75 minutes on 4 threads; timing figures at global route after repair
