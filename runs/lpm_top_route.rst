@@ -101,12 +101,13 @@ to three a pass:
      - 45
    * - 8
      - 33
-   * - 10
+   * - 10 to 15
      - 30
 
 The first two passes took 19 and 21 minutes and the later ones between one
-and six, so the run had spent about 75 minutes in the detailed router at
-pass 11.
+and six. At pass 16 the run had spent about 85 minutes in the detailed
+router, and the count had not moved for six passes, so it will most likely
+run to the router's last pass with these 30 markers.
 
 What was not run
 ----------------
