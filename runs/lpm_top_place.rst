@@ -227,3 +227,12 @@ budgets' reference to the mean clock arrival are not judged here. The top's
 scan chain is not stitched. The drop analysis above left out the SRAMs and
 the partitions, so it is no IR figure for the top's 2% share, and the
 electrical check counts the Liberty limits only.
+
+Later runs
+----------
+
+The stop on the partitions' ``scan_out`` arcs is cleared: the top now reads
+partition views written from their stitched databases, or their final views
+once they exist (``flow/lpm_top/partition_view.sh``), and ``make top-place``
+passes its constraint check. The clock tree and routing that followed are
+recorded in ``runs/lpm_top_clock_tree.rst`` and ``runs/lpm_top_route.rst``.
