@@ -8,7 +8,7 @@ The picture shows the routed leaf (`runs/lpm_leaf_route.rst`). The placed tile a
 
 ## Status
 
-The design is not signed off. The leaf is routed, and its whole sign-off run leaves slack, slew and the RTL comparison open. The tile and the top are placed and their clock trees are built, but neither has finished detailed routing in a committed run. Every open item stands in `signoff/pending` with its figure and cause. The figures below come from commit `HEAD` of this README's own commit and the runs it names.
+The design is not signed off. The leaf is routed, and its whole sign-off run leaves slack, slew and the RTL comparison open. The tile and the top are placed and their clock trees are built, but neither has finished detailed routing in a committed run. Every open item stands in `signoff/pending` with its figure and cause. The leaf's sign-off figures come from the flow and RTL of commit `3ba4e3d`, and every other figure from the run that the table names, each of which gives its commit in `runs/runs.csv`.
 
 ## Targets and results
 
@@ -19,7 +19,7 @@ Figures marked "estimate" rest on placement parasitics or on the SRAMs' typical-
 | Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` |
 | Latency | at most 40 cycles | 36 | bench `+test=workload` |
 | Placed setup slack, slow corner | within 50 ps of the period | tile 0 ps, leaf −5 ps, top 0 ps (estimate, ideal clocks) | `tile_routability`, `leaf_routability`, `top_place` in `runs/runs.csv` |
-| Setup and hold at SS and FF with OCV, extracted | met | leaf: setup −5.0 ps at SS, hold −19.8 ps at FF; tile and top not run | leaf sign-off run, `runs/signoff.csv` |
+| Setup and hold at SS and FF with OCV, extracted | met | leaf: setup −5.0 ps at SS, hold −19.8 ps at FF; tile and top not run | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
 | Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,731, 4,203 and 5,483 at synthesis | `runs/synthesis.rst` |
 | Utilization, tiles and leaf | 54% | tile 16.7%, leaf 11.8%; not met | `tile_route_fixed`, `leaf_routed` |
 | Top channel width | at most 12 µm | 10.0 and 5.9 µm | `runs/lpm_top_floorplan.rst` |
@@ -30,9 +30,9 @@ Figures marked "estimate" rest on placement parasitics or on the SRAMs' typical-
 | Gate-enable setup margin | about 350 ps | 389 ps (estimate) | `runs/lpm_top_clock_tree.rst` |
 | Hold buffers | under 10% of cell area | leaf 9.5%; tile and top not measured on a final database | `scripts/cell_mix.tcl` on the routed leaf |
 | SLVT cells | at most 32% | leaf 1.5% | `scripts/cell_mix.tcl` on the routed leaf |
-| Static IR drop | 1.0% per partition, 2.0% top | leaf: see `runs/signoff.csv`; top not measured | leaf sign-off run |
+| Static IR drop | 1.0% per partition, 2.0% top | leaf 0.19%; tile and top not measured | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
 | Idle power | at most 15% of workload power | not measured | none |
-| DRC and LVS | clean | leaf: LVS passes, DRC see `runs/signoff.csv`; tile and top not run | leaf sign-off run |
+| DRC and LVS | clean | leaf passes both; tile and top not run | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
 
 ## Tools
 
