@@ -159,11 +159,43 @@ Each check must be seen to fail on a bad input. These were shown to fail:
 What was not run
 ----------------
 
-The four-state run passes on the RTL and on the synthesized netlists. No
-level is routed yet, so the flat timing, the clock report, the scan shift
-of the final netlists, the final four-state run, the cell mix of the final
-databases and the idle power have not run on their real inputs. The flat
+The four-state run passes on the RTL and on the synthesized netlists. Only
+the leaf is routed, and the cell mix has run on its final database (hold
+buffers 9.5%, SLVT 1.5%, utilization 11.8%). The flat timing, the clock
+report, the scan shift of the final netlists, the final four-state run and
+the idle power have not run on their real inputs, because the tile and the
+top have no final database yet. The flat
 scripts were exercised on the synthesized netlists without parasitics, and the
 scan shift on a copy of the placed tile whose chain was stitched by hand. The
 idle power also needs a bench that Icarus can compile, which it cannot while
 the bench keeps its lookups in a queue of unpacked structures.
+
+Surviving mutants
+-----------------
+
+The mutant bars are met at every level, and these survivors remain. Each was
+given a directed case where the interface defines an outcome that it would
+change, and the ones below change no output that a case could be built for.
+None of them is formally proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - Why no run catches it
+   * - ``lpm_top``
+     - bit 26 of root bank 1's write data stuck at 1
+     - bit 26 is a reserved root-entry bit, which the engine ignores on read
+   * - ``lpm_top``
+     - tile 3 does not consume its own writes
+     - the write leaves tile 3 with a stage count that no later stage takes
+   * - ``lpm_tile``, ``lpm_leaf``
+     - the input valid bit stuck at 1 in the own-write term
+     - an idle stage repeats the last packet that passed it, and a repeated
+       part or last part changes nothing
+   * - ``lpm_tile``, ``lpm_leaf``
+     - lost reset on payload flops (``out_best_valid``, a stage-4 hit bit)
+     - every valid slot reloads them before use, and their valid bits are
+       reset
+
