@@ -169,3 +169,21 @@ lands 12 to 20 ps after it, not ahead of it.
 
 Detailed routing was started on this database. Its first pass left 6,880
 violations after 13 minutes on 4 threads.
+The later passes brought the count down slowly::
+
+    [INFO DRT-0199]   Number of violations = 6880.
+    [INFO DRT-0199]   Number of violations = 2822.
+    [INFO DRT-0199]   Number of violations = 2737.
+    [INFO DRT-0199]   Number of violations = 1054.
+    [INFO DRT-0199]   Number of violations = 759.
+
+That run was stopped in its fifth pass, at 669 violations, when the session
+that started it ended. A second run from the same clock-tree database on 10
+threads gave the same 6,880 after its first pass and took about 10 minutes
+a pass after that, and it was stopped too. The leaf, with the same channel
+rule, fell from 3,271 to 0 in eight passes, while the tile keeps hundreds of
+markers after four. Where they lie was not read. The tile has no final
+database, GDS or sign-off run yet, and the causes of its slow convergence
+(the 2 units of global-route overflow at a channel mouth, the off-grid pins
+that the later floorplan moved onto the M5 tracks, or the denser bank-mux
+channels) are the next work.
