@@ -183,7 +183,7 @@ threads gave the same 6,880 after its first pass and took about 10 minutes
 a pass after that, and it was stopped too. The leaf, with the same channel
 rule, fell from 3,271 to 0 in eight passes, while the tile keeps hundreds of
 markers after four. Where they lie was not read. The tile has no final
-database, GDS or sign-off run yet, and the causes of its slow convergence
-(the 2 units of global-route overflow at a channel mouth, the off-grid pins
-that the later floorplan moved onto the M5 tracks, or the denser bank-mux
-channels) are the next work.
+database, GDS or sign-off run yet. Both runs had the hop pins on the M5
+tracks and off the supply straps. The cause of the slow convergence (the
+2 units of global-route overflow at a channel mouth, or the denser bank-mux
+channels) is the next work.
