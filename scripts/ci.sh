@@ -37,6 +37,11 @@ tally() {
   fi
 }
 
+# Copy the kit's Liberty once, ahead of the parallel builds, since each of
+# them would otherwise empty and refill the same folder at the same time.
+step kit make build/kit/stamp
+tally $?
+
 # Build the tile to global placement and synthesize the leaf and the top, beside the bench.
 step flow_tile make ci-tile-gpl THREADS=4 &
 flow_tile=$!
