@@ -30,10 +30,11 @@ set_load 10 [get_ports {out_* scan_out}]
 
 set outside [at_mean_arrival clk]
 
-# Let an input change up to 115 ps before this block's mean clock edge, which is 100 ps of skew between
-# partitions and 45 ps of derate on the unshared branches of the top's tree, less the 30 ps that the sending
-# block holds its outputs. Delay cells in front of the input flops cover it.
-set hop_hold -115
+# Let an input change up to 35 ps before this block's mean clock edge: 20 ps between the partitions' mean
+# arrivals (the tap target; the top's tree gave 10.2 ps between taps and the tiles' trees are copies) and
+# 45 ps of derate on the unshared branches of the top's tree, less the 30 ps that the sending block holds
+# its outputs. Delay cells in front of the input flops cover it; the top's flat timing checks the sum.
+set hop_hold -35
 
 # Make every output hold for 30 ps after the mean clock edge, counting the 10 ps hold uncertainty.
 set hop_launch -20

@@ -140,9 +140,9 @@ set period [dict get {func 1000.0 shift 10000.0} $mode]
 set scan_budget [dict get {func 550.0 shift 5000.0} $mode]
 set scan_out_budget [dict get {func 780.0 shift 5000.0} $mode]
 set windows [dict create \
-  in_* [list input -115.0 550.0] \
-  rst_n [list input -115.0 550.0] \
-  scan_in [list input -115.0 $scan_budget] \
+  in_* [list input -35.0 550.0] \
+  rst_n [list input -35.0 550.0] \
+  scan_in [list input -35.0 $scan_budget] \
   out_* [list output [expr {20.0 + 10.0}] [expr {$period - 780.0 - 30.0}]] \
   scan_out [list output [expr {20.0 + 10.0}] [expr {$period - $scan_out_budget - 30.0}]]]
 

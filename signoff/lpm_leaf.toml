@@ -44,7 +44,7 @@ driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["in_*", "rst_n", "scan_en", "test_mode"]
-input_ns = [-0.115, 0.55]
+input_ns = [-0.035, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -55,7 +55,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.115, 0.55]
+input_ns = [-0.035, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -67,7 +67,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [-0.115, 5.0]
+input_ns = [-0.035, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]

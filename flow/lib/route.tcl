@@ -20,14 +20,16 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_figures route_global
 
-# Repair at global route, with the moved cells routed again
-repair_design
+# Repair at global route, with the moved cells routed again. The margins
+# cover what extraction adds after detailed routing: the leaf's first sign-off
+# read 349 ps of slew where this stage had met 320, and setup 5 ps short.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
@@ -36,8 +38,9 @@ report_figures route_repaired
 report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $report_dir/route_global_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/route_global_hold.rpt
 
-# route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# route in detail, with the markers of every pass written out so that a
+# slow run can be read while it goes on
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 tee -variable antenna_log {check_antennas -report_file $report_dir/route_antenna.rpt}
 
 # Count what the router left, which the finish stage and sign-off must see
