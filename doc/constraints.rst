@@ -193,6 +193,9 @@ not on a layout.
    * - skew between any two flops (target)
      - 100 ps
      - 100 ps
+   * - spread of the partitions' clock taps (target)
+     - 20 ps
+     - 20 ps
    * - derate on the unshared branches of the top's tree
      - 45 ps
      - 25 ps
@@ -200,10 +203,13 @@ not on a layout.
      - ±30 ps
      - ±30 ps
 
-The skew term is taken at the full target. The taps are matched to 20 ps and
-the port registers lie within 30 ps of their own partition's mean, but the
-partitions' own trees can still differ, and only the top's flat timing
-measures the sum.
+The first budget took the skew term at the full 100 ps target. The top's
+clock tree then put the five partition taps within 10.2 ps of one another at
+the slow corner (the top's clock tree record), the four tiles share one tree,
+and the leaf's flops were matched to the tiles' window. The skew between the
+partitions' mean arrivals is therefore taken at the 20 ps tap target. The
+port register against its own partition's mean is timed inside each
+partition, because its SDC counts from the mean arrival.
 
 Outputs
 ~~~~~~~
@@ -220,31 +226,31 @@ Inputs, hold on the shortest hop
 
 The shortest hops (tile 0 to tile 1 across the 10 um channel, and tile 3 to the
 leaf) are about 12 um long and add no delay worth counting. The sending
-partition's clock can lead the receiving partition's by the 100 ps skew
+partition's mean edge can lead the receiving partition's by the 20 ps tap
 target, and derate on the unshared branches adds 45 ps at the slow corner. An
-input can therefore change 30 − 100 − 45 = −115 ps from the receiving
+input can therefore change 30 − 20 − 45 = −35 ps from the receiving
 partition's mean edge. One SDC serves both corners, so the slow corner's
 derate stands for the fast one's 25 ps too. The input minimum delay is
-−115 ps.
+−35 ps.
 
-The receiving partition must then delay each input by 115 ps, plus the 10 ps
-hold uncertainty, plus up to 30 ps for a late port register: 155 ps at the
-fast corner, or 14 ``BUFx2`` stages. The same stages take 382 ps at the slow
-corner.
+The receiving partition must then delay each input by 35 ps, plus the 10 ps
+hold uncertainty, plus up to 30 ps for a late port register: 75 ps at the
+fast corner, or 7 ``BUFx2`` stages. The same stages take 189 ps at the slow
+corner. The top's flat timing checks the sum on the routed levels.
 
 Inputs, setup on the longest hop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 For the input register that needs the most delay cells (late by 30 ps), the
-input path takes 382 + 40 = 422 ps and the register's clock comes 30 ps late,
-so the input may arrive up to 1000 − 30 + 30 − 422 = 578 ps after the mean
-edge. For an early register fewer stages are needed and the limit is higher.
-The input maximum delay is 550 ps, which keeps 28 ps in hand.
+input path takes 189 + 40 = 229 ps and the register's clock comes 30 ps late,
+so the input may arrive up to 1000 − 30 + 30 − 229 = 771 ps after the mean
+edge. The input maximum delay stays at 550 ps, which keeps 221 ps in hand for
+the partitions' own wiring from the port to the first cell.
 
-The longest hop runs from tile 1 to tile 2 across the spine, about 200 um. It
+The longest hop runs from tile 1 to tile 2 across the spine, about 207 um. It
 receives its data 190 ps after the sender's mean edge at the latest. With
-100 ps of skew and 45 ps of derate, the wire may take
-550 − 190 − 100 − 45 = 215 ps, against the estimate of 130 ps for 200 um of M5
+20 ps of skew and 45 ps of derate, the wire may take
+550 − 190 − 20 − 45 = 295 ps, against the estimate of 130 ps for 200 um of M5
 with one repeater.
 
 Budget table
@@ -259,7 +265,7 @@ Budget table
      - Output delay (min, max)
    * - ``in_*``
      - both
-     - −115, 550 ps
+     - −35, 550 ps
      - 
    * - ``out_*``
      - both
@@ -267,15 +273,15 @@ Budget table
      - −20, 780 ps
    * - ``rst_n``, ``scan_en``, ``test_mode``
      - both
-     - −115, 550 ps
+     - −35, 550 ps
      - 
    * - ``scan_in``, ``scan_out``
      - ``func``
-     - −115, 550 ps
+     - −35, 550 ps
      - −20, 780 ps
    * - ``scan_in``, ``scan_out``
      - ``shift``
-     - −115, 5000 ps
+     - −35, 5000 ps
      - −20, 5000 ps
 
 ``rst_n`` comes from the last stage of the top's reset pipeline and is
@@ -284,11 +290,10 @@ input. In ``shift`` the partition uses the raw ``rst_n`` with the whole 10 ns
 period to spare. The shift budgets of the scan ports take the top's 4000 ps
 and up to 1000 ps across the die.
 
-The delay cells cost about 116 inputs × 14 stages, or 1,600 ``BUFx2`` cells of
-0.073 um2 (about 120 um2) in each partition. This is about 5% of a tile's
-2,200 um2 of cells, against the limit of 10% on hold buffers. If the top's
-clock tree shows less skew between partitions than 100 ps, you can tighten
-``hop_hold`` in the partition SDCs and save cells.
+The delay cells cost about 116 inputs x 7 stages, or 810 ``BUFx2`` cells of
+0.073 um2 (about 60 um2) in each partition, about 6% of a tile's cells and 10%
+of the leaf's. At the first budget of −115 ps the leaf's hold repair ran out of
+buffers (2,600 of its 9,400 cells) and still missed by 20 ps.
 
 Exceptions
 ----------
