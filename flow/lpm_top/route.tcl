@@ -23,14 +23,15 @@ if {[regexp -line {^Total\s+.*\s(\d+)\s*$} $route_log -> overflow]} {
 estimate_parasitics -global_routing
 report_figures route_global
 
-# Repair at global route, rerouting only what moved
-repair_design
+# Repair at global route, rerouting only what moved. The margins are the
+# partitions', which cover what extraction adds after detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -max_passes 20
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_timing.rpt
@@ -44,8 +45,10 @@ foreach corner {slow fast} {
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
 }
 
-# route in detail
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# Route in detail, with the markers of every pass written out. The first
+# run held 30 markers on M5 from its tenth pass on, so the router stops after
+# 20 passes and what it leaves is counted below.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 20 -verbose 1
 
 # The platform's LEF has no antenna rules, so this finds nothing by
 # construction. It runs to show that.
