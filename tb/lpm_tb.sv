@@ -21,13 +21,6 @@ module lpm_tb;
   localparam logic [7:0] RECORD_HEADER = 8'h7f;
   localparam logic [63:0] CASE_MAGIC = 64'h4c50_4d5f_4341_5345;
 
-  typedef struct {
-    int number;
-    int accepted;
-    logic [63:0] expected;
-    bit measured;
-  } lookup_t;
-
   logic clk;
   logic rst_n;
   logic req_valid;
@@ -76,7 +69,13 @@ module lpm_tb;
   int reset_offset;
   int reset_width;
 
-  lookup_t pending [$];
+  // Hold the lookups in flight as parallel queues, one field each, because
+  // Icarus takes neither unpacked structs nor queues of packed ones
+  int pending_number [$];
+  int pending_accepted [$];
+  logic [63:0] pending_expected [$];
+  bit pending_measured [$];
+
   int lookups_accepted;
   int lookups_expected;
   int delivered_expected;
@@ -160,10 +159,20 @@ module lpm_tb;
              edges, stem, lookups_expected, delivered_expected, period_ns);
   endtask
 
+  // Retire the oldest lookup in flight
+  task automatic pop_lookup();
+    void'(pending_number.pop_front());
+    void'(pending_accepted.pop_front());
+    void'(pending_expected.pop_front());
+    void'(pending_measured.pop_front());
+  endtask
+
   // Check the outputs after the latest edge
   task automatic check_outputs();
-    lookup_t head;
+    int number;
     int latency;
+    logic [63:0] expected;
+    bit measured;
     bit ready_expected;
 
     if (reset_count == 0 || edges < first_reset + 1) return;
@@ -182,19 +191,22 @@ module lpm_tb;
     if (res_valid === 1'b1) held_result = res_data;
 
     if (res_valid === 1'b1) begin
-      if (pending.size() == 0) begin
+      if (pending_number.size() == 0) begin
         report($sformatf("result %016h with no lookup pending", res_data));
       end else begin
-        head = pending.pop_front();
-        latency = edges - head.accepted;
+        number = pending_number[0];
+        latency = edges - pending_accepted[0];
+        expected = pending_expected[0];
+        measured = pending_measured[0];
+        pop_lookup();
         results_seen++;
         if (latency < latency_min) latency_min = latency;
         if (latency > latency_max) latency_max = latency;
         if (latency != LATENCY)
-          report($sformatf("lookup %0d: latency %0d cycles, expected %0d", head.number, latency, LATENCY));
-        if (res_data !== head.expected)
-          report($sformatf("lookup %0d: result %016h, expected %016h", head.number, res_data, head.expected));
-        if (head.measured) begin
+          report($sformatf("lookup %0d: latency %0d cycles, expected %0d", number, latency, LATENCY));
+        if (res_data !== expected)
+          report($sformatf("lookup %0d: result %016h, expected %016h", number, res_data, expected));
+        if (measured) begin
           if (window_results == 0) window_first = edges;
           window_last = edges;
           window_results++;
@@ -204,19 +216,22 @@ module lpm_tb;
       report($sformatf("res_valid is %b", res_valid));
     end
 
-    while (pending.size() > 0 && edges >= pending[0].accepted + LATENCY_LIMIT) begin
-      head = pending.pop_front();
+    while (pending_number.size() > 0 && edges >= pending_accepted[0] + LATENCY_LIMIT) begin
       report($sformatf("lookup %0d accepted on edge %0d: no result within %0d cycles",
-                       head.number, head.accepted, LATENCY_LIMIT));
+                       pending_number[0], pending_accepted[0], LATENCY_LIMIT));
+      pop_lookup();
     end
   endtask
 
   // Forget lookups that the reset drops
   task automatic drop_lookups();
-    lookups_dropped += pending.size();
-    if (pending.size() > 0)
-      $display("[%0d] reset drops %0d lookups in flight", edges, pending.size());
-    pending.delete();
+    lookups_dropped += pending_number.size();
+    if (pending_number.size() > 0)
+      $display("[%0d] reset drops %0d lookups in flight", edges, pending_number.size());
+    pending_number.delete();
+    pending_accepted.delete();
+    pending_expected.delete();
+    pending_measured.delete();
   endtask
 
   // Start a reset pulse inside the next clock cycle
@@ -244,18 +259,15 @@ module lpm_tb;
 
   // Note a transfer on the coming edge
   task automatic take_transfer();
-    lookup_t entry;
-
     case (req_data[127:125])
       3'd1: begin
-        entry.number = lookups_accepted;
-        entry.accepted = edges + 1;
-        entry.expected = expect_words[1 + lookups_accepted];
-        entry.measured = window_open;
+        pending_number.push_back(lookups_accepted);
+        pending_accepted.push_back(edges + 1);
+        pending_expected.push_back(expect_words[1 + lookups_accepted]);
+        pending_measured.push_back(window_open);
         if (window_open && steady_start == 0.0)
           steady_start = $realtime + LATENCY * period_ns;
         if (window_open) steady_end = $realtime;
-        pending.push_back(entry);
         lookups_accepted++;
       end
       3'd2: writes_accepted++;
@@ -409,7 +421,7 @@ module lpm_tb;
     end
 
     $display("[%0d] stimulus done, draining", edges);
-    while (pending.size() > 0) begin
+    while (pending_number.size() > 0) begin
       @(negedge clk);
       check_outputs();
     end
