@@ -31,8 +31,13 @@ for file in "$verilog"/stdcell/asap7sc7p5t_*_RVT_*.v "$verilog"/stdcell/empty.v;
   done
 done
 
+# The kit's memory models OR a write into the old word, so a word that starts
+# unknown never becomes known and a rewritten word keeps the old ones. Make
+# every write replace the word, as an SRAM does.
 for macro in fakeram_256x128 fakeram7_256x256 fakeram7_2048x39; do
   [ -s "$verilog/$macro.v" ] || { echo "sim_models: missing $verilog/$macro.v" >&2; exit 1; }
-  awk "$strip_timing" "$verilog/$macro.v" > "$out/$macro.v"
+  awk "$strip_timing" "$verilog/$macro.v" |
+    sed -E 's/mem\[addr_in\] <= \(wd_in\) \| \(mem\[addr_in\]\);/mem[addr_in] <= wd_in;/' > "$out/$macro.v"
+  grep -q 'mem\[addr_in\] <= wd_in;' "$out/$macro.v" || { echo "sim_models: no write found to correct in $macro" >&2; exit 1; }
 done
 echo "sim_models: $(ls "$out" | wc -l) model files in $out"
