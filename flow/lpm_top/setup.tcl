@@ -20,8 +20,11 @@ set pin_pitch 1.248
 set min_routing_layer M2
 set max_routing_layer M7
 
-# M5 strap pitch and offset of the top's own rows, in um
-set strap_pitch 5.4
+# M5 strap pitch and offset of the top's own rows, in um. The rows between a
+# result pair are about 3.9 um wide, and at a 5.4 um pitch they could miss
+# both rails' straps (PSM-0069 on the channel's end cells), so every 3 um
+# window must hold a strap of each rail.
+set strap_pitch 2.7
 set strap_offset 0.3
 
 # global placement target density, and setup margin of timing repair in ps
