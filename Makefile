@@ -13,6 +13,9 @@ OPENROAD ?= openroad
 CLOCK_PS ?= 1000
 FLOW_HOME ?= /opt/orfs/flow
 
+# corners of the partitions' timing views
+CORNERS := slow typical fast
+
 export FLOW_HOME
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
