@@ -8,12 +8,14 @@ set block [ord::get_db_block]
 set top_layer M5
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Time the routed layout with extracted parasitics
-proc extract {} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+# Extract in a session of its own, because extraction drops the router's
+# patches from the database that this stage saves
+set spef $report_dir/eco_routed.spef
+exec env STAGE_INPUT=$::env(STAGE_INPUT) SPEF_OUTPUT=$spef \
+  openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
-define_process_corner -ext_model_index 0 X
-extract
 
 proc worst {} {
   list [sta::worst_slack -max] [sta::worst_slack -min]
@@ -90,9 +92,14 @@ if {[file exists $report_dir/eco_drc.rpt]} {
 }
 puts "report: eco drc $violations"
 
-# Save before extraction, which drops the router's patches
 save_stage
-extract
+
+# time the changed layout
+exec env STAGE_INPUT=$::env(STAGE_OUTPUT) SPEF_OUTPUT=$spef \
+  openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 lassign [worst] setup hold
 puts [format "eco: after the ECO setup %.1f ps, hold %.1f ps" $setup $hold]
 report_figures eco
