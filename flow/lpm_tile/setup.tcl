@@ -8,7 +8,7 @@ set macro_halo_x 1.0
 set macro_halo_y 1.0
 
 # global placement target density
-set place_density 0.62
+set place_density 0.45
 
 # floorplan sizing
 set target_utilization 0.54
