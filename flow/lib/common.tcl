@@ -11,6 +11,9 @@ set_thread_count $::env(THREADS)
 # The platform's Liberty has output timing groups that OpenSTA warns about
 suppress_message STA 1212
 
+# cell padding in sites on each side, for levels whose logic is pin-dense
+set cell_padding 0
+
 source flow/$level/setup.tcl
 
 # Cells that neither synthesis nor repair may use. The platform bars the
@@ -76,6 +79,9 @@ proc load_stage {} {
   read_constraints
   set_parasitics
   set_dont_use $::dont_use_cells
+  if {$::cell_padding > 0} {
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  }
 }
 
 proc save_stage {} {

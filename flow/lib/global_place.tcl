@@ -15,7 +15,7 @@ global_connect
 check_supplies
 
 # place for timing
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 estimate_parasitics -placement
 
 report_figures gpl

@@ -7,8 +7,11 @@ set scan_keep_patterns {}
 set macro_halo_x 1.0
 set macro_halo_y 1.0
 
-# global placement target density
+# Global placement target density and cell padding. Without padding, at
+# 0.62 and at 0.45, the band's logic packed into a knot of OA33x2 and
+# inverters about 30 x 10 um wide, where the router kept its last markers.
 set place_density 0.45
+set cell_padding 1
 
 # floorplan sizing
 set target_utilization 0.54
