@@ -218,10 +218,12 @@ existed.
        against the 10% limit. The allowance stacks the full 100 ps skew on
        top of ±30 ps at both port registers.
      - Serious
-     - Open. Re-derive the allowance from the port registers' measured
-       window and the skew between partitions as measured, then size the
-       delay cells from the real cell areas.
-     - ``scripts/cell_mix.tcl`` on the routed leaf (not yet run)
+     - Fixed in the constraints. The top's taps came within 10.2 ps, so the
+       skew term is the 20 ps tap target and the allowance is −35 ps
+       (Constraints, Partition port budgets). The leaf's hold buffers fell from 9.5% to 6.9%
+       of its cell area, and its hold slack at FF from −19.8 ps to +10.1 ps.
+     - ``scripts/cell_mix.tcl`` and the sign-off run on the routed leaf
+       (``runs/lpm_leaf_signoff.rst``); the top's flat timing checks the sum
    * - 19
      - The hop from tile 1 to tile 2 took 402 ps at the slow corner in the
        top's first placement, 32 ps over its 215 ps wire budget. The larger
