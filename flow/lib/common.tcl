@@ -81,6 +81,13 @@ proc load_stage {} {
   set_dont_use $::dont_use_cells
   if {$::cell_padding > 0} {
     set_placement_padding -global -left $::cell_padding -right $::cell_padding
+
+    # The floorplan fixes the channel feed buffers side by side below the
+    # channel mouths, so they take no padding.
+    set feeds [get_cells -quiet channel_feed_*]
+    if {[llength $feeds] > 0} {
+      set_placement_padding -instances $feeds -left 0 -right 0
+    }
   }
 }
 
