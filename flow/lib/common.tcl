@@ -91,6 +91,12 @@ proc load_stage {} {
   }
 }
 
+# Padding only spreads cells for routing, so legality checks and fill run
+# without it.
+proc drop_padding {} {
+  set_placement_padding -global -left 0 -right 0
+}
+
 proc save_stage {} {
   file mkdir [file dirname $::env(STAGE_OUTPUT)]
   write_db $::env(STAGE_OUTPUT)

@@ -130,6 +130,7 @@ repair_timing -setup -repair_tns 100 -max_passes 20
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 optimize_mirroring
+drop_padding
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {
   utl::error FLW 51 "placement is not legal after clock tree repair"

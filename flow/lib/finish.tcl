@@ -13,6 +13,7 @@ set fillers {}
 foreach vt {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+drop_padding
 filler_placement $fillers
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {

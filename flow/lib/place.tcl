@@ -99,6 +99,7 @@ estimate_parasitics -placement
 repair_timing -setup -skip_buffer_removal -verbose
 detailed_placement
 global_connect
+drop_padding
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {
   utl::error FLW 30 "placement is not legal"

@@ -149,6 +149,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # legalize the new buffers
 detailed_placement
+drop_padding
 tee -variable placement_log {check_placement -verbose}
 if {[regexp {\[ERROR DPL} $placement_log]} {
   utl::error FLW 42 "placement is not legal after stitching"
