@@ -187,3 +187,47 @@ database, GDS or sign-off run yet. Both runs had the hop pins on the M5
 tracks and off the supply straps. The cause of the slow convergence (the
 2 units of global-route overflow at a channel mouth, or the denser bank-mux
 channels) is the next work.
+
+A clean build with the markers written out
+------------------------------------------
+
+The tile was built again from an empty build folder, with the flops mapped
+to keep their RTL value, the −35 ps input hold allowance and repair margins
+at global route. Global route repair reached −23 ps of setup. Detailed
+routing now writes its markers after every pass, and they were binned by
+place against the floorplan (band below y = 24.5 um, channels, over the
+macros). After the third pass 2,705 of the 2,957 markers lay in the band,
+and about 1,900 of them in one knot of about 30 × 10 um (x 70 to 100 um,
+y 10 to 20 um), mostly end-of-line and shorts on M2 to M4::
+
+    [INFO DRT-0199]   Number of violations = 6431.
+    [INFO DRT-0199]   Number of violations = 2750.
+    [INFO DRT-0199]   Number of violations = 2957.
+    ...
+    [INFO DRT-0199]   Number of violations = 27.   (passes 15 and 16)
+
+The knot's densest 10 × 5 um window held 52% cell area, with 73 ``OA33x2``
+and 78 ``INVx1``. A run at a placement density of 0.45 instead of 0.62
+spread the band, reached 0 ps of setup after repair at global route, and
+fell faster (101 markers at the sixth pass against 612), but its last 62
+markers sat in the same knot from the eleventh pass on, at about 3 minutes
+a pass on one thread. Both runs were stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density
+     - Padding
+     - Markers after passes 1, 3, 6, 11
+     - Stopped at
+   * - dense
+     - 0.62
+     - none
+     - 6,431, 2,957, 498, 72
+     - 27 markers, pass 16
+   * - spread
+     - 0.45
+     - none
+     - 6,134, 1,870, 101, 62
+     - 62 markers, pass 12
