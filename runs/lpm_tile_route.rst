@@ -204,14 +204,14 @@ y 10 to 20 um), mostly end-of-line and shorts on M2 to M4::
     [INFO DRT-0199]   Number of violations = 2750.
     [INFO DRT-0199]   Number of violations = 2957.
     ...
-    [INFO DRT-0199]   Number of violations = 27.   (passes 15 and 16)
+    [INFO DRT-0199]   Number of violations = 27.   (passes 16 and 17)
 
 The knot's densest 10 × 5 um window held 52% cell area, with 73 ``OA33x2``
 and 78 ``INVx1``. A run at a placement density of 0.45 instead of 0.62
 spread the band, reached 0 ps of setup after repair at global route, and
-fell faster (101 markers at the sixth pass against 612), but its last 62
-markers sat in the same knot from the eleventh pass on, at about 3 minutes
-a pass on one thread. Both runs were stopped.
+fell faster (136 markers at the sixth pass against 498), but its last 62
+markers sat in the same knot from the tenth pass on, at about 3 minutes a
+pass on one thread. Both runs were stopped.
 
 .. list-table::
    :header-rows: 1
@@ -224,10 +224,10 @@ a pass on one thread. Both runs were stopped.
    * - dense
      - 0.62
      - none
-     - 6,431, 2,957, 498, 72
-     - 27 markers, pass 16
+     - 6,431, 2,957, 498, 104
+     - 27 markers, pass 17
    * - spread
      - 0.45
      - none
-     - 6,134, 1,870, 101, 62
-     - 62 markers, pass 12
+     - 6,134, 1,870, 136, 62
+     - 62 markers, pass 11
