@@ -237,11 +237,13 @@ if {[llength $south_registers] > 0} {
   puts [format "cts: %d registers under the leaf on a tree of their own from x %.1f" [llength $south_registers] $south_x]
 }
 
-# Double width and spacing on the trunk and branches, which carry the
-# partitions' clocks over 100 um or more
-create_ndr -name clock_double -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Double spacing on the trunk and branches, which carry the partitions'
+# clocks over 100 um or more. The width stays at one pitch's wire, because
+# M4 to M7 allow only the widths of their width tables, and double-width
+# clock wires left 30 markers on M5 that the router never cleared.
+create_ndr -name clock_spaced -spacing {M4:M7 *2}
 foreach net [concat [list $trunk_net $root_net] $branch_nets] {
-  assign_ndr -ndr clock_double -net [$net getName]
+  assign_ndr -ndr clock_spaced -net [$net getName]
 }
 
 # Legalize the hand-placed buffers before the tree is built around them
