@@ -11,8 +11,10 @@ set_thread_count $::env(THREADS)
 # The platform's Liberty has output timing groups that OpenSTA warns about
 suppress_message STA 1212
 
-# cell padding in sites on each side, for levels whose logic is pin-dense
+# cell padding in sites on each side, for levels whose logic is pin-dense,
+# and the most passes of detailed routing
 set cell_padding 0
+set route_passes 30
 
 source flow/$level/setup.tcl
 

@@ -83,7 +83,7 @@ puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
 # route the changed nets
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -verbose 1
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set file [open $report_dir/eco_drc.rpt]

@@ -40,9 +40,9 @@ report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $rep
 
 # Route in detail, with the markers of every pass written out so that a slow
 # run can be read while it goes on. Both partitions held their last markers
-# unchanged for dozens of passes, so the router stops after 30 and what it
-# leaves is counted below.
-detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 30 -verbose 1
+# unchanged for dozens of passes, so the router stops after route_passes and
+# what it leaves is counted below.
+detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_passes -verbose 1
 tee -variable antenna_log {check_antennas -report_file $report_dir/route_antenna.rpt}
 
 # Count what the router left, which the finish stage and sign-off must see

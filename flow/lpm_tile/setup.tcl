@@ -7,11 +7,13 @@ set scan_keep_patterns {}
 set macro_halo_x 1.0
 set macro_halo_y 1.0
 
-# Global placement target density and cell padding. Without padding, at
-# 0.62 and at 0.45, the band's logic packed into a knot of OA33x2 and
-# inverters about 30 x 10 um wide, where the router kept its last markers.
+# Global placement target density. Global placement leaves a knot of OA33x2
+# cells in the band, where the router holds its last markers: at 0.62 it held
+# 27 from the sixteenth pass and at 0.45 it held 62 from the tenth. With a
+# padding of one site, global placement diverged and packed the knot tighter
+# (3,071 markers at the fourth pass). The router stops after twelve passes.
 set place_density 0.45
-set cell_padding 1
+set route_passes 12
 
 # floorplan sizing
 set target_utilization 0.54
