@@ -127,3 +127,70 @@ The router's remaining markers are not yet known by kind. If they stay,
 the next step is to read ``route_drc.rpt`` for their places, since the
 double width and spacing rule on the clock nets and the partitions' pins
 off the top's tracks are the likely sources.
+
+Second run: spacing-only clock rule
+-----------------------------------
+
+The markers of every pass are now written out. On a first try of this run
+the router held ``Rect Only`` markers on M5 on the clock legs
+(``clock_memory_0_leg``, ``clock_branch_u_leaf_tap``,
+``clock_registers_south_leg``) from its first passes. The clock rule gave
+the trunk and branches double width, and M4 to M7 allow only the widths of
+their width tables (0.024, 0.12 um and up on M4 and M5, 0.032, 0.16 um and up
+on M6 and M7), so a 0.048 um wire cannot be drawn there. The rule now keeps
+the width and doubles the spacing. The top's M5 strap pitch was also halved
+to 2.7 um, because the rows in the east result pair's channel had missed
+both rails' straps and the power grid's connectivity check had stopped on
+636 end cells (PSM-0069).
+
+The run used the leaf's final views and the tile's views written from its
+clock tree database of the same floorplan (the abstract's pins and outline
+are those of the final tile), so its timing is an estimate. Detailed routing
+converged in five passes::
+
+    [INFO DRT-0199]   Number of violations = 2739.
+    [INFO DRT-0199]   Number of violations = 402.
+    [INFO DRT-0199]   Number of violations = 231.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    report: route drc 0
+
+The finishing stage then extracted the routed top and timed both corners::
+
+    report: final slow setup 40.9 ps, tns 0.0 ps, hold 38.1 ps
+    report: final fast setup 254.7 ps, tns 0.0 ps, hold 10.6 ps
+    report: final all flops 378.8 to 505.9 ps, skew 127.1 ps, insertion 505.9 ps
+    report: final 150 port registers at slow, farthest res_data[62]$_SDFFE_PN0P_ at +35.1 ps from the mean 437.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Clock tree estimate
+     - Routed and extracted
+   * - Spread of the five taps, slow corner
+     - 20 ps
+     - 9.9 ps
+     - 31.9 ps (247.6 to 279.5 ps), missed
+   * - Skew across all flops
+     - 100 ps
+     - 117.6 ps
+     - 127.1 ps, missed
+   * - Insertion delay
+     - 590 ps
+     - 585.5 ps
+     - 505.9 ps
+   * - Port registers against the mean
+     - 30 ps
+     - 
+     - 35.1 ps, missed
+   * - Gate-enable setup slack
+     - about 350 ps
+     - 370.8 to 382.6 ps
+     - 409.0 to 423.3 ps
+
+The tap estimate comes from placement parasitics with clock wires at M5's
+resistance, and the routed branches differ from it by up to 30 ps. The
+picture is ``runs/lpm_top_final.png``. Detailed routing took about an hour
+on four threads while both partitions were routing beside it.
