@@ -231,3 +231,27 @@ pass on one thread. Both runs were stopped.
      - none
      - 6,134, 1,870, 136, 62
      - 62 markers, pass 11
+   * - padded
+     - 0.45
+     - one site
+     - 8,121, 3,992, not reached, not reached
+     - 3,071 markers, pass 4
+
+The padded run's global placement diverged and reverted to a snapshot at an
+overflow of 0.186, which packed the knot to about 100% of a 10 × 5 um
+window (107 ``OA33x2``). The kept run is the unpadded one at 0.45, now with
+the router bounded at twelve passes. It repeated the stopped run's counts
+pass for pass, and its last pass cleared most of the knot::
+
+    [INFO DRT-0199]   Number of violations = 63.
+    [INFO DRT-0199]   Number of violations = 62.
+    [INFO DRT-0199]   Number of violations = 62.
+    [INFO DRT-0199]   Number of violations = 15.
+    report: route drc 15
+
+Thirteen of the 15 markers are in the band (7 shorts, 3 end-of-line
+keep-outs, 2 spacings, 1 end-of-line spacing on M2 and M3) and two on M4
+at a memory pin. They are left for the sign-off run to classify. The knot
+itself is not solved: its cells should be spread by a placement of their
+own or by a cell choice with fewer pins, which needs a new run from global
+placement.
