@@ -62,8 +62,7 @@ for name in partitions:
     source.read(stream_file)
     source_top = source.cell(name)
     mapping = pya.CellMapping()
-    mapping.from_names(layout, target.cell_index(), source, source_top.cell_index())
-    mapping.create_missing_mapping(layout, target.cell_index(), source, source_top.cell_index())
+    mapping.from_names_full(layout, target.cell_index(), source, source_top.cell_index())
     target.copy_tree_shapes(source_top, mapping)
     print("gds: %s merged from %s" % (name, stream_file))
 
