@@ -43,3 +43,9 @@ top_route_global,lpm_top,route,0.000,0.000,0.011,0,,1394.5,17472,3.2,3cfa8e7,M2 
 leaf_routed,lpm_leaf,route,0.000,0.000,-0.043,0,0,1005.0,9430,11.8,481558e,detailed route clean in 41 min; extracted setup +26.8 ps and hold -43.1 ps over both corners
 leaf_final,lpm_leaf,final,-0.004,-0.003,-0.024,0,0,1005.0,9430,11.8,8614ce0,no ECO; extracted slow setup -3.5 ps and fast hold -23.5 ps; sign-off routing and lvs pass; 558 channel feed nets without parasitics
 top_detail_route,lpm_top,route,0.000,0.000,0.011,0,30,1394.5,17472,3.2,3cfa8e7,detailed route not finished: 30 violations at pass 10 after about 75 minutes on 4 threads; timing figures at global route after repair
+leaf_clean_final,lpm_leaf,final,0.002,0.000,0.009,0,2,953.2,8520,11.3,9a782f0,empty build folder; input hold allowance -35 ps; ECO extracts in its own session and sized the output path; 2 router markers at one memory pin
+tile_dense_route,lpm_tile,route,-0.023,-0.023,0.015,0,27,1445.7,11949,16.5,a3754e6,density 0.62; stopped after pass 17 with 27 markers in the band's OA33x2 knot
+tile_spread_route,lpm_tile,route,0.000,0.000,0.015,0,62,1435.5,11880,16.4,af8991a,density 0.45; stopped after pass 11 with 62 markers in the same knot
+tile_padded_route,lpm_tile,route,,,,,3071,,,,78c02d5,one site of padding; global placement diverged (overflow 0.186); stopped after pass 4
+tile_final,lpm_tile,final,0.022,0.000,0.006,0,2,1444.9,12008,16.5,9a782f0,density 0.45 and 12 passes (15 markers); ECO added hold buffers and left 2 markers; slow setup 22.5 ps and fast hold 6.5 ps extracted
+top_final,lpm_top,final,0.041,0.000,0.011,0,0,1417.6,17903,3.3,174e761,spacing-only clock rule and 2.7 um M5 straps; routed clean in 5 passes on the leaf's final views and the tile's clock-tree views; taps 31.9 ps; flat skew 127.1 ps; insertion 505.9 ps
