@@ -18,3 +18,22 @@ lpm_leaf,setup_slack_ns,0.00039
 lpm_leaf,synth_cells,3646
 lpm_leaf,timed_endpoints,7247
 lpm_leaf,wire_length_um,150496
+lpm_tile,bench_cycles,6957
+lpm_tile,bench_latency_cycles,36
+lpm_tile,bench_lookups_per_cycle,1
+lpm_tile,bench_quiet_end_ns,6008
+lpm_tile,bench_quiet_start_ns,5008
+lpm_tile,bench_steady_end_ns,6860
+lpm_tile,bench_steady_start_ns,3897
+lpm_tile,cell_area_um2,1357.56
+lpm_tile,core_area_um2,19980.4
+lpm_tile,die_area_um2,20298
+lpm_tile,excepted_endpoints,0
+lpm_tile,exceptions,2
+lpm_tile,hold_slack_ns,0.004892
+lpm_tile,period_ns,1
+lpm_tile,power_mw,39.6103
+lpm_tile,setup_slack_ns,0.009032
+lpm_tile,synth_cells,6969
+lpm_tile,timed_endpoints,8960
+lpm_tile,wire_length_um,155237

@@ -39,6 +39,17 @@ lef = "build/lpm_leaf/abstract/lpm_leaf.lef"
 gds = "build/lpm_leaf/6_final.gds"
 lib = { slow = "build/lpm_leaf/abstract/lpm_leaf_slow.lib", typical = "build/lpm_leaf/abstract/lpm_leaf_typical.lib", fast = "build/lpm_leaf/abstract/lpm_leaf_fast.lib" }
 
+# Reserved fields of the request and result packets
+[[allow]]
+what = "unread_input"
+names = ["req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]", "req_data[93]", "req_data[94]", "req_data[95]", "req_data[96]", "req_data[97]", "req_data[98]", "req_data[99]", "req_data[100]", "req_data[101]", "req_data[102]", "req_data[103]", "req_data[104]", "req_data[105]", "req_data[106]", "req_data[107]", "req_data[108]", "req_data[109]", "req_data[110]", "req_data[111]", "req_data[112]", "req_data[113]", "req_data[114]", "req_data[115]", "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]", "req_data[124]"]
+reason = "bits 124 to 88 are reserved in both the lookup and the write packet, which the interface specifies the engine ignores"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[1]", "res_data[2]", "res_data[3]", "res_data[4]", "res_data[5]", "res_data[6]", "res_data[7]"]
+reason = "bits 7 to 1 of the result packet are reserved and the interface specifies them as 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
