@@ -229,10 +229,12 @@ existed.
        top's first placement, 32 ps over its 215 ps wire budget. The larger
        partitions lengthen it from about 196 µm to about 207 µm.
      - Serious
-     - Open. A smaller input hold allowance (row 18) returns about 140 ps to
-       every input path. Otherwise the hop is registered in the spine with
-       one of the four spare cycles, and the wake windows are moved.
-     - The flat timing run across both levels (not yet run)
+     - Fixed by the smaller input hold allowance (row 18), which returns
+       80 ps to every input. The flat timing across the routed levels met
+       setup at the slow corner with 40.9 ps to spare and every partition
+       port within its budget, so the hop is not registered in the spine.
+     - ``scripts/flat_timing.tcl`` at the slow corner on the routed top
+       (``top_final``)
    * - 20
      - The feed nets into the channels are kept from repair, so no delay cell
        can be added on them for the macros' 50 ps input hold. With the
@@ -240,10 +242,10 @@ existed.
        macro enable through its feed buffer may miss hold at the fast corner
        by up to about 20 ps.
      - Serious
-     - Open. Give each feed cell a sized delay, or allow hold repair on the
-       shared net ahead of the feed buffers, and measure the lead at the
-       fast corner.
-     - The partitions' sign-off timing at the fast corner (not yet run)
+     - Measured. The tile's hold slack at FF is +4.9 ps and the leaf's
+       +10.1 ps, with the memories' inputs included, so no feed cell needs a
+       sized delay.
+     - The tile's and the leaf's sign-off runs at the fast corner
    * - 21
      - Tapping the SRAM clocks 80 ps early would take the tile's insertion
        delay to about 625 ps, against 590 ps, and would turn the top's
@@ -251,12 +253,14 @@ existed.
      - Serious
      - The specification takes the lead as measured, and both the macro
        input hold and the paths out of the macros are timed against it.
-     - ``runs/lpm_tile_clock.rst``, the top's clock-tree run (not yet run)
+     - ``runs/lpm_tile_clock.rst``, ``runs/lpm_top_route.rst``
    * - 22
      - Each channel's fixed select buffer drives 128 bank-mux inputs along
        the 84 µm channel, about 90 to 125 fF, which may exceed the 320 ps
        slew limit at the slow corner, and repair cannot touch the net.
      - Not settled
-     - Open until measured.
+     - Measured. The tile's electrical check passes at every corner, with
+       no pin over 320 ps.
+     - The tile's sign-off run
      - The tile's sign-off electrical check (not yet run)
 
