@@ -2,37 +2,39 @@
 
 Burlap-LPM is a 64-bit longest-prefix-match route lookup engine for one 400GbE port of a data-center router line card. It is a pipelined multibit trie that accepts one lookup or table write per cycle at 1.0 GHz and returns every result a fixed 36 cycles later. It is built hierarchically in ASAP7: a top level with four copies of one stage tile and one leaf partition, and 46 SRAM macros. Synthesis gives about 36,600 cells, against the plan's estimate of 119,000.
 
-![Routed leaf partition](runs/lpm_leaf_final.png)
+![Routed top level](runs/lpm_top_final.png)
 
-The picture shows the routed leaf (`runs/lpm_leaf_route.rst`). The placed tile and top are in `runs/lpm_tile_place.png` and `runs/lpm_top_place.png`.
+The picture shows the routed top with both partitions as blocks (`runs/lpm_top_route.rst`). The routed tile and leaf are in `runs/lpm_tile_final.png` and `runs/lpm_leaf_final.png`.
 
 ## Status
 
-The design is not signed off. The leaf is routed, and its whole sign-off run leaves slack, slew and the RTL comparison open. The tile and the top are placed and their clock trees are built, but neither has finished detailed routing in a committed run. Every open item stands in `signoff/pending` with its figure and cause. The leaf's sign-off figures come from the flow and RTL of commit `3ba4e3d`, and every other figure from the run that the table names, each of which gives its commit in `runs/runs.csv`.
+The design is not signed off. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). Every level has a routed database and a GDS. The leaf's and the tile's whole sign-off runs leave two router markers each at one memory output pin, and every other check of theirs passes. The top was routed clean on the leaf's final views and the tile's clock-tree views, and its whole sign-off run is in `runs/lpm_top_signoff.rst`. Every open item stands in `signoff/pending` with its figure and cause, and each figure below names the run that made it. The leaf and tile figures come from an empty build folder (`make -j2 partitions`, then the stages that later commits changed); `make signoff` has not yet been run in one piece from a clean checkout.
 
 ## Targets and results
 
-Figures marked "estimate" rest on placement parasitics or on the SRAMs' typical-only timing view.
+Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` |
-| Latency | at most 40 cycles | 36 | bench `+test=workload` |
-| Placed setup slack, slow corner | within 50 ps of the period | tile 0 ps, leaf −5 ps, top 0 ps (estimate, ideal clocks) | `tile_routability`, `leaf_routability`, `top_place` in `runs/runs.csv` |
-| Setup and hold at SS and FF with OCV, extracted | met | leaf: setup −5.0 ps at SS, hold −19.8 ps at FF; tile and top not run | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
-| Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,731, 4,203 and 5,483 at synthesis | `runs/synthesis.rst` |
-| Utilization, tiles and leaf | 54% | tile 16.7%, leaf 11.8%; not met | `tile_route_fixed`, `leaf_routed` |
-| Top channel width | at most 12 µm | 10.0 and 5.9 µm | `runs/lpm_top_floorplan.rst` |
-| Tap arrivals | within 20 ps at SS | 10.2 ps (estimate) | `runs/lpm_top_clock_tree.rst` |
-| Clock skew, all flops | 100 ps | 151 ps (estimate); not met | `runs/lpm_top_clock_tree.rst` |
-| Insertion delay | at most 590 ps | 623 ps (estimate); not met | `runs/lpm_top_clock_tree.rst` |
-| Port registers against the mean arrival | within 30 ps | top 22.2 ps, tile 26.5 ps, leaf 19.7 ps (estimate) | `runs/lpm_top_clock_tree.rst`, `runs/lpm_tile_clock.rst`, `runs/lpm_leaf_route.rst` |
-| Gate-enable setup margin | about 350 ps | 389 ps (estimate) | `runs/lpm_top_clock_tree.rst` |
-| Hold buffers | under 10% of cell area | leaf 9.5%; tile and top not measured on a final database | `scripts/cell_mix.tcl` on the routed leaf |
-| SLVT cells | at most 32% | leaf 1.5% | `scripts/cell_mix.tcl` on the routed leaf |
-| Static IR drop | 1.0% per partition, 2.0% top | leaf 0.19%; tile and top not measured | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
+| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in every sign-off run |
+| Latency | at most 40 cycles | 36 | bench `+test=workload` in every sign-off run |
+| Setup and hold at SS and FF with OCV, extracted | met | leaf setup +0.4 ps, hold +10.1 ps; tile setup +9.0 ps, hold +4.9 ps; top with the partitions as views: met in both modes (estimates) | sign-off runs, `runs/signoff.csv` |
+| Flat timing across the levels | met | func: setup +40.9 ps at SS, hold +8.2 ps at FF; partition outputs hold 18.4 ps against 30 ps at FF; shift: raw `rst_n` 174 ps over its 800 ps bound | `scripts/flat_timing.tcl` on `top_final`, `tile_final`, `leaf_clean_final` |
+| Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,969, 3,646 and 6,222 at synthesis | sign-off runs; `runs/synthesis.rst` |
+| Utilization, tiles and leaf | 54% | tile 16.5%, leaf 11.3%; not met | `scripts/cell_mix.tcl` on `tile_final`, `leaf_clean_final` |
+| Top channel width | at most 12 µm | 10.0 and 5.9 µm | `scripts/cell_mix.tcl` on `top_final` |
+| Tap arrivals | within 20 ps at SS | 34.2 ps routed and extracted (9.9 ps at the clock tree); not met | `scripts/clock_report.tcl` on `top_final` |
+| Clock skew, all flops | 100 ps | 95.0 ps | `scripts/clock_report.tcl` on `top_final` |
+| Insertion delay | at most 590 ps | 505.9 ps | `scripts/clock_report.tcl` on `top_final` |
+| Port registers against the mean arrival | within 30 ps | top 35.1 ps (not met), tile 14.0 ps, leaf 11.0 ps | `top_final`; tile and leaf sign-off runs |
+| Gate-enable setup margin | about 350 ps | 409 to 423 ps | `top_final`, `runs/lpm_top_route.rst` |
+| Hold buffers | under 10% of cell area | tile 4.8%, leaf 6.9%, top 1.1% | `scripts/cell_mix.tcl` on `tile_final`, `leaf_clean_final`, `top_final` |
+| SLVT cells | at most 32% | tile 0.5%, leaf 2.1%, top 1.0% | `scripts/cell_mix.tcl` on the same runs |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.17%, leaf 0.19% | tile and leaf sign-off runs |
+| Scan shift | every chain | all six chains of the top shift through, and each partition's alone | `scripts/scan_shift.sh` on the final netlists |
+| No unknown output after reset (four-state) | none | RTL passes; final netlists: `scan_out` unknown, the control outputs known | `scripts/xcheck.sh` |
 | Idle power | at most 15% of workload power | not measured | none |
-| DRC and LVS | clean | leaf passes both; tile and top not run | leaf sign-off run, `runs/lpm_leaf_signoff.rst` |
+| DRC and LVS | clean | tile and leaf pass both; top in `runs/lpm_top_signoff.rst` | sign-off runs |
 
 ## Tools
 
