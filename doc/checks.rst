@@ -156,19 +156,25 @@ Each check must be seen to fail on a bad input. These were shown to fail:
      - no final netlist or parasitics
      - ``FAIL``, naming each missing file
 
-What was not run
-----------------
+What has run
+------------
 
-The four-state run passes on the RTL and on the synthesized netlists. Only
-the leaf is routed, and the cell mix has run on its final database (hold
-buffers 9.5%, SLVT 1.5%, utilization 11.8%). The flat timing, the clock
-report, the scan shift of the final netlists, the final four-state run and
-the idle power have not run on their real inputs, because the tile and the
-top have no final database yet. The flat
-scripts were exercised on the synthesized netlists without parasitics, and the
-scan shift on a copy of the placed tile whose chain was stitched by hand. The
-idle power also needs a bench that Icarus can compile, which it cannot while
-the bench keeps its lookups in a queue of unpacked structures.
+Every script has run on the routed levels (``tile_final``,
+``leaf_clean_final`` and ``top_final`` in ``runs/runs.csv``, with each
+level's sign-off layout and parasitics), and ``runs/lpm_top_signoff.rst``
+gives each result. The four-state run passes on the RTL and fails on the
+final netlists on ``scan_out`` alone. The scan shift passes through all six
+chains. The flat timing passes in ``func`` at the slow corner, and at the
+fast corner it meets setup and hold but finds every partition's outputs
+changing sooner after the mean edge than its budget counts on. In ``shift``
+it finds the raw reset 174 ps over its bound, and its port check finds no
+clocked register in that mode, which is a fault of the script that has not
+been read yet. The clock report passes skew and insertion and misses the tap
+spread. The idle power ran the bench's idle and workload runs in Icarus on
+all three final netlists, which compile now that the bench keeps its
+lookups in parallel queues and the memory models replace a word on write:
+the idle window draws 2.80 mW of standard-cell power, 7.5% of the
+workload's 37.52 mW.
 
 Surviving mutants
 -----------------

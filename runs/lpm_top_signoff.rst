@@ -83,3 +83,9 @@ The project's own checks on the same databases (``make checks``):
    * - ``cell_mix``
      - hold buffers and SLVT pass at every level, the top's six channels are
        at most 10.03 um; the partitions' utilization is missed
+   * - ``idle_power``
+     - pass, the idle window draws 2.80 mW of standard-cell power at TT,
+       7.5% of the sustained workload's 37.52 mW
+
+``make checks`` ended with ``PASS run_checks: 13 checks, 7 open on the
+pending list``.

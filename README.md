@@ -33,7 +33,7 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Static IR drop | 1.0% per partition, 2.0% top | tile 0.17%, leaf 0.19% | tile and leaf sign-off runs |
 | Scan shift | every chain | all six chains of the top shift through, and each partition's alone | `scripts/scan_shift.sh` on the final netlists |
 | No unknown output after reset (four-state) | none | RTL passes; final netlists: `scan_out` unknown, the control outputs known | `scripts/xcheck.sh` |
-| Idle power | at most 15% of workload power | not measured | none |
+| Idle power | at most 15% of workload power | 7.5% (2.80 mW idle against 37.52 mW, standard cells at TT) | `scripts/idle_power.sh` on the final netlists of `top_final`, `tile_final`, `leaf_clean_final` |
 | DRC and LVS | clean | tile and leaf pass both; top in `runs/lpm_top_signoff.rst` | sign-off runs |
 
 ## Tools
