@@ -16,9 +16,10 @@ any top database existed, under which nothing failed any more::
     fail pending/*: nothing fails under the pending row lpm_top:slack: remove the row
 
 Those rows were removed. Under them, size, equiv, rtl, gatesim, crossings,
-placement, grid, power, parasitics, corners, slack, clocks, sdc,
-constrained and exceptions pass, with bench, coverage and mutants, in both
-modes at every corner.
+placement, grid, power, ir, routing, parasitics, corners, slack, clocks,
+sdc, constrained and exceptions pass, with bench, coverage and mutants, in
+both modes at every corner. The router's layout has no marker at the top,
+and the static drop over the M9 pins passes.
 
 What the run found open:
 
