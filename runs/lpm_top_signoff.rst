@@ -1,7 +1,7 @@
 Top: first whole sign-off run
 =============================
 
-The run was ``signoff run signoff/lpm_top.toml --record`` on the routed top
+The run was ``signoff run signoff/lpm_top.toml --record`` (47 minutes) on the routed top
 of ``top_final`` (``runs/lpm_top_route.rst``), with the tile's and the
 leaf's final streams, abstracts and timing views. The top itself had been
 placed and routed on the leaf's final views and the tile's views written
@@ -47,8 +47,16 @@ What the run found open:
      - the tile's LEF differs from the one the layout was made with, in
        the obstructions only
      - the top was routed on the tile's clock-tree abstract
+   * - drc
+     - 5,779 M2 minimum-area, 1,254 M4 spacing, 1,090 M3 width and other
+       markers of the kit's rules, clustered near (196 to 207, 115 to 119)
+       um at the leaf's corner, and the partitions' cells differ from their
+       own streams
+     - likely the same stream merge as under lvs; not yet read marker by
+       marker
    * - levels
-     - the partitions have not passed a whole run
+     - the tile has not passed a whole run, and no run of the leaf's own has
+       judged its stream as written again after the recorded run
      - two router markers at one memory pin in each partition
 
 The project's own checks on the same databases (``make checks``):
@@ -90,3 +98,10 @@ The project's own checks on the same databases (``make checks``):
 
 ``make checks`` ended with ``PASS run_checks: 13 checks, 7 open on the
 pending list``.
+
+The run's verdict was ``SIGNOFF FAIL lpm_top (not signed off)``, with the
+stale rows counted as failures and structure, macros, drc, lvs, electrical
+and levels open. Its figures (``runs/signoff.csv``) include setup +40.9 ps
+and hold +10.6 ps over both modes and corners, 194.7 mW on the workload at
+TT with each tile counted at its own run's 39.6 mW, and 6,211 cells at
+synthesis.

@@ -37,3 +37,23 @@ lpm_tile,setup_slack_ns,0.009032
 lpm_tile,synth_cells,6969
 lpm_tile,timed_endpoints,8960
 lpm_tile,wire_length_um,155237
+lpm_top,bench_cycles,6957
+lpm_top,bench_latency_cycles,36
+lpm_top,bench_lookups_per_cycle,1
+lpm_top,bench_quiet_end_ns,6008
+lpm_top,bench_quiet_start_ns,5008
+lpm_top,bench_steady_end_ns,6860
+lpm_top,bench_steady_start_ns,3897
+lpm_top,cell_area_um2,1126.8
+lpm_top,core_area_um2,162455
+lpm_top,die_area_um2,163328
+lpm_top,excepted_endpoints,2004
+lpm_top,exceptions,6
+lpm_top,hold_slack_ns,0.01058
+lpm_top,max_delays_ns,0.8
+lpm_top,period_ns,1
+lpm_top,power_mw,194.682
+lpm_top,setup_slack_ns,0.040931
+lpm_top,synth_cells,6211
+lpm_top,timed_endpoints,7614
+lpm_top,wire_length_um,238254
