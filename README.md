@@ -20,7 +20,7 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Latency | at most 40 cycles | 36 | bench `+test=workload` in every sign-off run |
 | Setup and hold at SS and FF with OCV, extracted | met | leaf setup +0.4 ps, hold +10.1 ps; tile setup +9.0 ps, hold +4.9 ps; top with the partitions as views: met in both modes (estimates) | sign-off runs, `runs/signoff.csv` |
 | Flat timing across the levels | met | func: setup +40.9 ps at SS, hold +8.2 ps at FF; partition outputs hold 18.4 ps against 30 ps at FF; shift: raw `rst_n` 174 ps over its 800 ps bound | `scripts/flat_timing.tcl` on `top_final`, `tile_final`, `leaf_clean_final` |
-| Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,969, 3,646 and 6,222 at synthesis | sign-off runs; `runs/synthesis.rst` |
+| Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs |
 | Utilization, tiles and leaf | 54% | tile 16.5%, leaf 11.3%; not met | `scripts/cell_mix.tcl` on `tile_final`, `leaf_clean_final` |
 | Top channel width | at most 12 µm | 10.0 and 5.9 µm | `scripts/cell_mix.tcl` on `top_final` |
 | Tap arrivals | within 20 ps at SS | 34.2 ps routed and extracted (9.9 ps at the clock tree); not met | `scripts/clock_report.tcl` on `top_final` |
@@ -30,11 +30,11 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Gate-enable setup margin | about 350 ps | 409 to 423 ps | `top_final`, `runs/lpm_top_route.rst` |
 | Hold buffers | under 10% of cell area | tile 4.8%, leaf 6.9%, top 1.1% | `scripts/cell_mix.tcl` on `tile_final`, `leaf_clean_final`, `top_final` |
 | SLVT cells | at most 32% | tile 0.5%, leaf 2.1%, top 1.0% | `scripts/cell_mix.tcl` on the same runs |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.17%, leaf 0.19% | tile and leaf sign-off runs |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.17%, leaf 0.19%; top passes | sign-off runs |
 | Scan shift | every chain | all six chains of the top shift through, and each partition's alone | `scripts/scan_shift.sh` on the final netlists |
 | No unknown output after reset (four-state) | none | RTL passes; final netlists: `scan_out` unknown, the control outputs known | `scripts/xcheck.sh` |
 | Idle power | at most 15% of workload power | 7.5% (2.80 mW idle against 37.52 mW, standard cells at TT) | `scripts/idle_power.sh` on the final netlists of `top_final`, `tile_final`, `leaf_clean_final` |
-| DRC and LVS | clean | tile and leaf pass both; top in `runs/lpm_top_signoff.rst` | sign-off runs |
+| DRC and LVS | clean | tile and leaf pass both; top open, its stream's partition cells differ from their own streams | sign-off runs, `runs/lpm_top_signoff.rst` |
 
 ## Tools
 
