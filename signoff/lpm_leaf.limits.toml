@@ -1,7 +1,7 @@
 # Leaf partition
 kind = "block"
 kit = "asap7"
-cells = 38000
+cells = 8400
 
 [[timing.clock]]
 name = ["clk"]
@@ -23,3 +23,8 @@ top_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 1.5
+
+# Outline at 54% utilization of the core outside the memories, from the frozen cell area
+[[goal]]
+figure = "die_area_um2"
+max = 12844

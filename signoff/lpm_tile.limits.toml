@@ -1,7 +1,7 @@
 # Stage tile: four copies of one hardened partition
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 14000
 
 [[timing.clock]]
 name = ["clk"]
@@ -23,3 +23,8 @@ top_layer = "M5"
 
 [power]
 macro_mw.fakeram_256x128 = 1.5
+
+# Outline at 54% utilization of the core outside the memories, from the frozen cell area
+[[goal]]
+figure = "die_area_um2"
+max = 13750

@@ -1,7 +1,7 @@
 # Top level: ingress, root and result tables, clock tree, four tiles and the leaf
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 11000
 
 [[timing.clock]]
 name = ["clk"]
@@ -47,3 +47,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# Die from the partitions' outlines at 54% utilization and channels of 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 117800
