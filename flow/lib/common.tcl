@@ -79,12 +79,20 @@ proc set_parasitics {} {
   source $::platform/setRC.tcl
 }
 
-# Open the previous stage's database with slow and fast timing
+# Open the previous stage's database with slow and fast timing. A level
+# with hardened partitions reads their views ahead of the constraints, so
+# that its timing graph runs through them.
 proc load_stage {} {
   read_db $::env(STAGE_INPUT)
   read_libraries {slow fast}
+  if {[llength [info procs read_level_views]] > 0} {
+    read_level_views {slow fast}
+  }
   read_constraints
   set_parasitics
+  if {[llength [info procs level_parasitics]] > 0} {
+    level_parasitics
+  }
   set_dont_use $::dont_use_cells
   if {$::cell_padding > 0} {
     set_placement_padding -global -left $::cell_padding -right $::cell_padding

@@ -3,11 +3,7 @@
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-if {$level eq "lpm_top"} {
-  load_top_stage
-} else {
-  load_stage
-}
+load_stage
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
 

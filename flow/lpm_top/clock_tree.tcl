@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lpm_top/clock_procs.tcl
 
-load_top_stage
+load_stage
 set block [ord::get_db_block]
 set db [ord::get_db]
 

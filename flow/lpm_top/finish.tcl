@@ -5,7 +5,7 @@ source flow/lib/image.tcl
 source flow/lpm_top/clock_procs.tcl
 
 set ::clock_tree_built 1
-load_top_stage
+load_stage
 
 # Fill every row with plain fillers of each Vt. Decap cells placed after
 # routing can break spacing to the wires, so none are used.

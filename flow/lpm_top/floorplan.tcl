@@ -84,7 +84,7 @@ proc track_x {name orientation x_wanted} {
 read_lefs
 read_partition_lefs
 read_libraries {slow}
-read_partition_liberty {slow}
+read_level_views {slow}
 read_verilog $::env(STAGE_INPUT)
 link_design $level
 read_constraints

@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/checks.tcl
 
-load_top_stage
+load_stage
 
 # check what placement starts from
 check_constraints

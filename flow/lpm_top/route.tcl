@@ -3,7 +3,7 @@
 source flow/lib/common.tcl
 
 set ::clock_tree_built 1
-load_top_stage
+load_stage
 set_wire_rc -clock -layer M5
 
 # Signals route on M2 to M7 and clocks on M4 to M7. M1 holds the cells'

@@ -57,7 +57,7 @@ proc read_partition_lefs {} {
   }
 }
 
-proc read_partition_liberty {corners} {
+proc read_level_views {corners} {
   foreach master $::partition_masters {
     foreach corner $corners {
       set libs [glob -nocomplain [file join [partition_views $master] ${master}*_${corner}.lib]]
@@ -69,12 +69,9 @@ proc read_partition_liberty {corners} {
   }
 }
 
-# Open the previous stage with both corners, partitions included. M8 and M9
-# get the extraction rules' resistance, which the platform leaves out, or
-# the flow's drop analysis stops (PSM-0021).
-proc load_top_stage {} {
-  load_stage
-  read_partition_liberty {slow fast}
+# M8 and M9 get the extraction rules' resistance, which the platform leaves
+# out, or the flow's drop analysis stops (PSM-0021)
+proc level_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }

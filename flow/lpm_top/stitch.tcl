@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 
-load_top_stage
+load_stage
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
