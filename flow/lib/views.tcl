@@ -1,6 +1,7 @@
 # Final views
 
 source flow/lib/common.tcl
+source flow/lib/view_budget.tcl
 
 set view $::env(VIEW)
 file mkdir [file dirname $::env(STAGE_OUTPUT)]
@@ -26,3 +27,4 @@ read_spef [file rootname $::env(STAGE_INPUT)].spef
 
 write_timing_model -library_name ${level}_$view -cell_name $level $::env(STAGE_OUTPUT)
 puts "views: $::env(STAGE_OUTPUT)"
+write_view_budget [file rootname $::env(STAGE_OUTPUT)].budget

@@ -53,6 +53,15 @@ else
 fi
 [ "$view" = abstract ] && exit 0
 
+# Put the partition's input budgets on its clk pin, measured from the figures
+# that were written with the view
+if [ "${source##*.}" = odb ]; then
+  budget=${output%.lib}.budget
+else
+  budget=${source%.lib}.budget
+fi
+python3 flow/lpm_top/budget_view.py "$output" "$budget" constraints/${master}_func.sdc
+
 # Limit each output to the load that the partition was built for, so that
 # the top buffers a longer net next to the pin. The timing model has no
 # limit of its own, and the partition's BUFx4 outputs then drove up to

@@ -1,6 +1,7 @@
 # Partition views for the top
 
 source flow/lib/common.tcl
+source flow/lib/view_budget.tcl
 
 set view $::env(VIEW)
 set database $::env(STAGE_INPUT)
@@ -32,3 +33,4 @@ if {[file exists $spef]} {
 
 write_timing_model -library_name ${level}_$view -cell_name $level $::env(STAGE_OUTPUT)
 puts "views: $::env(STAGE_OUTPUT) from $database, clock tree $::clock_tree_built"
+write_view_budget [file rootname $::env(STAGE_OUTPUT)].budget
