@@ -14,6 +14,164 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 global_connect
 check_supplies
 
+# Hops that cross a block. The hop from tile 1 to tile 2 runs straight
+# over a result macro and the leaf, where the top can place no cell, so its
+# last repeater drove 57 fF across the leaf at a slew of 645 ps. Each such
+# hop is led through two fixed buffers in the free column west of the blocks
+# that it crosses, one beside each partition, and repair buffers the legs.
+set block [ord::get_db_block]
+set hop_master [[ord::get_db] findMaster $hop_buffer]
+set hop_width [$hop_master getWidth]
+
+proc block_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [list [$inst getName] [$inst getBBox]]
+    }
+  }
+  return $boxes
+}
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Collect the partition-to-partition nets whose straight route crosses
+# another block, with the blocks that they cross
+set hops {}
+set crossed {}
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set driver ""
+      set loads {}
+      break
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set load [lindex $loads 0]
+  if {[[[$driver getInst] getMaster] getName] ni $partition_masters || [[[$load getInst] getMaster] getName] ni $partition_masters} {
+    continue
+  }
+  lassign [pin_point $driver] x1 y1
+  lassign [pin_point $load] x2 y2
+  set over {}
+  foreach entry [block_boxes] {
+    lassign $entry name box
+    if {$name in [list [[$driver getInst] getName] [[$load getInst] getName]]} {
+      continue
+    }
+    if {[$box xMin] < max($x1, $x2) && [$box xMax] > min($x1, $x2) && [$box yMin] < max($y1, $y2) && [$box yMax] > min($y1, $y2)} {
+      lappend over $name
+    }
+  }
+  if {[llength $over] > 0} {
+    lappend hops [list $net $driver $load]
+    foreach name $over {
+      dict set crossed $name 1
+    }
+  }
+}
+puts "place: [llength $hops] hop nets cross [join [dict keys $crossed] {, }]"
+
+# Free sites of the rows nearest a point, filled from x_right westwards,
+# skipping the cells already placed there
+proc free_sites {count width x_right y_centre} {
+  set block [ord::get_db_block]
+  set rows [lsort -real -index 0 [lmap row [$block getRows] {
+    list [expr {abs([lindex [$row getOrigin] 1] - $y_centre)}] $row
+  }]]
+  set sites {}
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set row_box [$row getBBox]
+    set taken {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin] && [$box xMax] > [$row_box xMin] && [$box xMin] < $x_right} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[$row_box xMin] + (($x_right - $width - [$row_box xMin]) / $site_width) * $site_width}]
+    while {$x >= [$row_box xMin] && [llength $sites] < $count} {
+      set clear 1
+      foreach span $taken {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+          set x [expr {[$row_box xMin] + (([lindex $span 0] - $width - [$row_box xMin]) / $site_width) * $site_width}]
+          break
+        }
+      }
+      if {$clear} {
+        lappend sites [list $x [$row_box yMin] [$row getOrient]]
+        lappend taken [list $x [expr {$x + $width}]]
+        set x [expr {$x - $width}]
+      }
+    }
+    if {[llength $sites] >= $count} {
+      break
+    }
+  }
+  return $sites
+}
+
+if {[llength $hops] > 0} {
+  # column west of the crossed blocks, clear of their halos
+  set column_x [expr {min({*}[lmap name [dict keys $crossed] {[[$block findInst $name] getBBox] xMin}]) - [ord::microns_to_dbu [expr {$macro_halo_x + $hop_clearance}]]}]
+  set first [lindex $hops 0]
+  lassign [pin_point [lindex $first 1]] x_from y_from
+  lassign [pin_point [lindex $first 2]] x_to y_to
+  set step [expr {$y_to > $y_from ? 1 : -1}]
+  set near_driver [expr {$y_from + $step * [ord::microns_to_dbu $hop_offset]}]
+  set near_load [expr {$y_to - $step * [ord::microns_to_dbu $hop_offset]}]
+  set sites_driver [free_sites [llength $hops] $hop_width $column_x $near_driver]
+  set sites_load [free_sites [llength $hops] $hop_width $column_x $near_load]
+  if {[llength $sites_driver] < [llength $hops] || [llength $sites_load] < [llength $hops]} {
+    utl::error FLW 131 "no room for the hop buffers west of the crossed blocks"
+  }
+
+  # order the nets and the sites alike, so that the legs do not cross
+  set hops [lsort -integer -index 3 [lmap hop $hops {concat $hop [lindex [pin_point [lindex $hop 1]] 0]}]]
+  set index 0
+  foreach hop $hops {
+    lassign $hop net driver load
+    set name [$net getName]
+    set leg [odb::dbNet_create $block hop_${index}_leg]
+    set tail [odb::dbNet_create $block hop_${index}_tail]
+    foreach {suffix input output sites} [list upstream $net $leg $sites_driver downstream $leg $tail $sites_load] {
+      set inst [odb::dbInst_create $block $hop_master hop_${index}_$suffix]
+      [$inst findITerm A] connect $input
+      [$inst findITerm Y] connect $output
+      lassign [lindex $sites $index] x y orientation
+      $inst setOrient $orientation
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
+    $load disconnect
+    $load connect $tail
+    incr index
+  }
+  set_dont_touch [get_cells hop_*]
+  global_connect
+  puts [format "place: %d hops led through buffers at x %.1f um, y %.1f and %.1f um" $index \
+    [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $near_driver] [ord::dbu_to_microns $near_load]]
+}
+
 # place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
