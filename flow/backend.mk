@@ -42,7 +42,7 @@ endef
 define view_rules
 $(BUILD)/$(1)/stamps/view_$(2): $(BUILD)/$(1)/6_final.odb FORCE
 	@$(STAMP) $$@ "$(TOOLS)" sdc=$$($(1)_SDC) -- $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
-	  $(FLOW_LIB) flow/lib/views.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
+	  $(FLOW_LIB) flow/lib/views.tcl flow/lib/view_budget.tcl flow/$(1)/setup.tcl $$($(1)_SDC)
 
 $(BUILD)/$(1)/abstract/$(3): $(BUILD)/$(1)/stamps/view_$(2)
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LIB=$(KIT)/lib THREADS=$(THREADS) SDC="$$($(1)_SDC)" \

@@ -21,7 +21,8 @@ define partition_view
 $(TOP)/stamps/view_$(1)_$(2): FORCE
 	@source=$$$$(flow/lpm_top/partition_view.sh source $(BUILD) $(1) $(2)) && \
 	  $(STAMP) $$@ "$(TOOLS)" -- $$$$source flow/lpm_top/partition_view.sh \
-	  $(FLOW_LIB) flow/lpm_top/partition_views.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc
+	  $(FLOW_LIB) flow/lpm_top/partition_views.tcl flow/lib/view_budget.tcl flow/lpm_top/budget_view.py \
+	  flow/$(1)/setup.tcl constraints/$(1)_func.sdc
 
 $(TOP)/views/$(1)/$(call view_file,$(1),$(2)): $(TOP)/stamps/view_$(1)_$(2)
 	@KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) \
