@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Budget arcs in the top's copy of a partition timing view"""
 
-# Usage: budget_view.py LIBERTY BUDGET SDC
+# Usage: budget_view.py LIBERTY BUDGET SDC WINDOWS
 #
 # The views' own setup and hold arcs give what the partition's logic needs,
 # which is far looser than its input budget, so the top's repair never saw a
@@ -10,6 +10,8 @@
 #   setup = period - setup uncertainty - max budget - late mean latency
 #   hold  = early mean latency + min budget - hold uncertainty
 # and a max_transition equal to its slew when the partition was signed off.
+# WINDOWS receives the latencies and each input's window, for the top's
+# hop report.
 
 import fnmatch
 import re
@@ -21,7 +23,7 @@ def fail(message):
     sys.exit(1)
 
 
-liberty_file, budget_file, sdc_file = sys.argv[1:4]
+liberty_file, budget_file, sdc_file, windows_file = sys.argv[1:5]
 
 # read the budget figures
 latency = {}
@@ -99,6 +101,7 @@ with open(liberty_file) as handle:
 output = []
 index = 0
 rewritten = 0
+windows = []
 while index < len(lines):
     line = lines[index]
     match = re.match(r'(\s*)pin\("([^"]+)"\) \{$', line)
@@ -152,11 +155,16 @@ while index < len(lines):
     output.extend(arc(indent + "  ", "setup_rising", setup))
     output.append(block[-1])
     rewritten += 1
+    windows.append("window %s %.3f %.3f\n" % (name, minimum, maximum))
 
 missing = sorted(set(slews) - set(re.findall(r'pin\("([^"]+)"\)', "".join(lines))))
 if missing:
     fail("%s has no pin %s" % (liberty_file, ", ".join(missing[:5])))
 with open(liberty_file, "w") as handle:
     handle.writelines(output)
+with open(windows_file, "w") as handle:
+    for key in ("latency_early", "latency_late"):
+        handle.write("%s %.3f\n" % (key, latency[key]))
+    handle.writelines(windows)
 print("views: %s budget arcs on %d inputs, mean latency %.1f ps early and %.1f ps late"
       % (liberty_file, rewritten, latency["latency_early"], latency["latency_late"]))

@@ -60,7 +60,7 @@ if [ "${source##*.}" = odb ]; then
 else
   budget=${source%.lib}.budget
 fi
-python3 flow/lpm_top/budget_view.py "$output" "$budget" constraints/${master}_func.sdc
+python3 flow/lpm_top/budget_view.py "$output" "$budget" constraints/${master}_func.sdc "${output%.lib}.windows"
 
 # Limit each output to the load that the partition was built for, so that
 # the top buffers a longer net next to the pin. The timing model has no

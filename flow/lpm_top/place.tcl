@@ -218,6 +218,7 @@ estimate_parasitics -placement
 
 # report timing at the slow corner, and the cells without taps
 report_figures place
+report_hop_budgets place
 set taps 0
 set tap_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -40,7 +40,7 @@ $(eval $(call synth_rules,lpm_top,top,lpm_tile lpm_leaf))
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_VIEWS) FORCE
 	@$(STAMP) $$@ "$(TOOLS)" threads=$(TOP_THREADS) sdc=$(lpm_top_SDC) -- $(TOP)/$(2) \
-	  $(FLOW_LIB) $(or $(5),flow/lpm_top/$(1).tcl) flow/lpm_top/setup.tcl $(lpm_top_SDC) $(4) $(TOP_VIEWS)
+	  $(FLOW_LIB) $(or $(5),flow/lpm_top/$(1).tcl) flow/lpm_top/setup.tcl flow/lpm_top/hop_report.tcl $(lpm_top_SDC) $(4) $(TOP_VIEWS)
 
 $(TOP)/$(3): $(TOP)/stamps/$(1)
 	@LEVEL=lpm_top BUILD_DIR=$(TOP) KIT_LIB=$(KIT)/lib THREADS=$(TOP_THREADS) SDC="$(lpm_top_SDC)" \

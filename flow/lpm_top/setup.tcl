@@ -82,3 +82,5 @@ proc level_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
+
+source flow/lpm_top/hop_report.tcl
