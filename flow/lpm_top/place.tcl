@@ -23,14 +23,16 @@ set block [ord::get_db_block]
 set hop_master [[ord::get_db] findMaster $hop_buffer]
 set hop_width [$hop_master getWidth]
 
-proc block_boxes {} {
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [list [$inst getName] [$inst getBBox]]
-    }
+# Blocks less their halos, so that a hop along a block's edge does not count
+# as crossing it
+set boxes {}
+set halo [ord::microns_to_dbu $macro_halo_x]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend boxes [list [$inst getName] [expr {[$box xMin] + $halo}] [expr {[$box yMin] + $halo}] \
+      [expr {[$box xMax] - $halo}] [expr {[$box yMax] - $halo}]]
   }
-  return $boxes
 }
 
 proc pin_point {iterm} {
@@ -67,12 +69,12 @@ foreach net [$block getNets] {
   lassign [pin_point $driver] x1 y1
   lassign [pin_point $load] x2 y2
   set over {}
-  foreach entry [block_boxes] {
-    lassign $entry name box
+  foreach entry $boxes {
+    lassign $entry name x_min y_min x_max y_max
     if {$name in [list [[$driver getInst] getName] [[$load getInst] getName]]} {
       continue
     }
-    if {[$box xMin] < max($x1, $x2) && [$box xMax] > min($x1, $x2) && [$box yMin] < max($y1, $y2) && [$box yMax] > min($y1, $y2)} {
+    if {$x_min < max($x1, $x2) && $x_max > min($x1, $x2) && $y_min < max($y1, $y2) && $y_max > min($y1, $y2)} {
       lappend over $name
     }
   }
@@ -132,7 +134,7 @@ proc free_sites {count width x_right y_centre} {
 
 if {[llength $hops] > 0} {
   # column west of the crossed blocks, clear of their halos
-  set column_x [expr {min({*}[lmap name [dict keys $crossed] {[[$block findInst $name] getBBox] xMin}]) - [ord::microns_to_dbu [expr {$macro_halo_x + $hop_clearance}]]}]
+  set column_x [expr {[tcl::mathfunc::min {*}[lmap name [dict keys $crossed] {[[$block findInst $name] getBBox] xMin}]] - [ord::microns_to_dbu [expr {$macro_halo_x + $hop_clearance}]]}]
   set first [lindex $hops 0]
   lassign [pin_point [lindex $first 1]] x_from y_from
   lassign [pin_point [lindex $first 2]] x_to y_to
