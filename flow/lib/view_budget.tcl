@@ -3,8 +3,8 @@
 # Write, next to a partition's timing view, the figures that the top needs to
 # hold the partition's input budgets: its registers' mean clock latency from
 # the clk pin, early and late as the flat timing check counts them (memories
-# and clock gates left out), and the slew at each input when the constraints'
-# driving cell drives it. The session has one corner loaded.
+# and clock gates left out), and the largest slew at each input that the
+# constraints allow. The session has one corner loaded.
 proc write_view_budget {file} {
   sta::worst_slack -max
   sta::worst_slack -min
@@ -31,11 +31,7 @@ proc write_view_budget {file} {
   puts $out [format "latency_early %.3f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
   puts $out [format "latency_late %.3f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
 
-  # Drive the inputs as the constraints do, since the views are written
-  # without the driving cells
-  set inputs [get_ports -quiet {in_* rst_n scan_in}]
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
-  foreach port $inputs {
+  foreach port [get_ports -quiet {in_* rst_n scan_in}] {
     set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
     puts $out [format "slew %s %.3f" [get_full_name $port] $slew]
   }
