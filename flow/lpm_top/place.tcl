@@ -168,7 +168,6 @@ if {[llength $hops] > 0} {
     $load connect $tail
     incr index
   }
-  set_dont_touch [get_cells hop_*]
   global_connect
   puts [format "place: %d hops led through buffers at x %.1f um, y %.1f and %.1f um" $index \
     [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $near_driver] [ord::dbu_to_microns $near_load]]
@@ -221,6 +220,7 @@ estimate_parasitics -placement
 # report timing at the slow corner, and the cells without taps
 report_figures place
 report_hop_budgets place
+puts "report: place hop buffers [llength [get_cells -quiet hop_*]]"
 set taps 0
 set tap_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
