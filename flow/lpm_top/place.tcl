@@ -87,9 +87,9 @@ foreach net [$block getNets] {
 }
 puts "place: [llength $hops] hop nets cross [join [dict keys $crossed] {, }]"
 
-# Free sites of the rows nearest a point, filled from x_right westwards,
-# skipping the cells already placed there
-proc free_sites {count width x_right y_centre} {
+# Free sites of the rows nearest a point, filled from x_right westwards
+# over at most span, skipping the cells already placed there
+proc free_sites {count width x_right y_centre span} {
   set block [ord::get_db_block]
   set rows [lsort -real -index 0 [lmap row [$block getRows] {
     list [expr {abs([lindex [$row getOrigin] 1] - $y_centre)}] $row
@@ -110,7 +110,8 @@ proc free_sites {count width x_right y_centre} {
     }
     set site_width [[$row getSite] getWidth]
     set x [expr {[$row_box xMin] + (($x_right - $width - [$row_box xMin]) / $site_width) * $site_width}]
-    while {$x >= [$row_box xMin] && [llength $sites] < $count} {
+    set x_left [expr {max([$row_box xMin], $x_right - $span)}]
+    while {$x >= $x_left && [llength $sites] < $count} {
       set clear 1
       foreach span $taken {
         if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
@@ -141,8 +142,9 @@ if {[llength $hops] > 0} {
   set step [expr {$y_to > $y_from ? 1 : -1}]
   set near_driver [expr {$y_from + $step * [ord::microns_to_dbu $hop_offset]}]
   set near_load [expr {$y_to - $step * [ord::microns_to_dbu $hop_offset]}]
-  set sites_driver [free_sites [llength $hops] $hop_width $column_x $near_driver]
-  set sites_load [free_sites [llength $hops] $hop_width $column_x $near_load]
+  set span [ord::microns_to_dbu $hop_span]
+  set sites_driver [free_sites [llength $hops] $hop_width $column_x $near_driver $span]
+  set sites_load [free_sites [llength $hops] $hop_width $column_x $near_load $span]
   if {[llength $sites_driver] < [llength $hops] || [llength $sites_load] < [llength $hops]} {
     utl::error FLW 131 "no room for the hop buffers west of the crossed blocks"
   }
@@ -219,7 +221,6 @@ estimate_parasitics -placement
 
 # report timing at the slow corner, and the cells without taps
 report_figures place
-report_hop_budgets place
 puts "report: place hop buffers [llength [get_cells -quiet hop_*]]"
 set taps 0
 set tap_area 0.0

@@ -27,12 +27,13 @@ set max_routing_layer M7
 set strap_pitch 2.7
 set strap_offset 0.3
 
-# Hop buffers that lead a hop around the blocks it would cross, placed
-# hop_offset um from each partition's pins and hop_clearance um west of the
-# crossed blocks' halos
+# Hop buffers that lead a hop around the blocks it would cross, placed in
+# rows hop_offset um from each partition's pins, within hop_span um west of
+# the crossed blocks' halos less hop_clearance
 set hop_buffer BUFx6f_ASAP7_75t_L
 set hop_offset 10.0
 set hop_clearance 1.0
+set hop_span 15.0
 
 # global placement target density, and setup margin of timing repair in ps
 set place_density 0.50
