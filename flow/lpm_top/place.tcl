@@ -113,10 +113,10 @@ proc free_sites {count width x_right y_centre span} {
     set x_left [expr {max([$row_box xMin], $x_right - $span)}]
     while {$x >= $x_left && [llength $sites] < $count} {
       set clear 1
-      foreach span $taken {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+      foreach interval $taken {
+        if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
           set clear 0
-          set x [expr {[$row_box xMin] + (([lindex $span 0] - $width - [$row_box xMin]) / $site_width) * $site_width}]
+          set x [expr {[$row_box xMin] + (([lindex $interval 0] - $width - [$row_box xMin]) / $site_width) * $site_width}]
           break
         }
       }
