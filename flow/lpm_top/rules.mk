@@ -36,7 +36,7 @@ $(eval $(call synth_rules,lpm_top,top,lpm_tile lpm_leaf))
 
 # top_stage STAGE INPUT OUTPUT EXTRA_INPUTS [SCRIPT]
 # One OpenROAD stage of the top, run by its own script in flow/lpm_top or
-# by the partitions' SCRIPT.
+# by the library SCRIPT that every level runs.
 define top_stage
 $(TOP)/stamps/$(1): $(TOP)/$(2) $(TOP_VIEWS) FORCE
 	@$(STAMP) $$@ "$(TOOLS)" threads=$(TOP_THREADS) sdc=$(lpm_top_SDC) -- $(TOP)/$(2) \
@@ -54,7 +54,7 @@ $(eval $(call top_stage,place,3_pdn.odb,4_place.odb,flow/lib/checks.tcl))
 
 $(eval $(call top_stage,stitch,4_place.odb,4_2_stitch.odb,))
 $(eval $(call top_stage,clock_tree,4_2_stitch.odb,5_1_cts.odb,flow/lpm_top/clock_procs.tcl))
-$(eval $(call top_stage,route,5_1_cts.odb,5_2_route.odb,))
+$(eval $(call top_stage,route,5_1_cts.odb,5_2_route.odb,,flow/lib/route.tcl))
 $(eval $(call top_stage,eco,5_2_route.odb,5_3_eco.odb,flow/lib/extract.tcl flow/lpm_top/clock_trim.tcl flow/lpm_top/clock_procs.tcl,flow/lib/eco.tcl))
 $(eval $(call top_stage,finish,5_3_eco.odb,6_final.odb,flow/lib/image.tcl flow/lpm_top/clock_procs.tcl))
 

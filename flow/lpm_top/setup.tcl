@@ -49,6 +49,15 @@ set repair_margin 20
 # 31.5 x 27.3 um, which read up to 357 ps of slew at sign-off against 320.
 set max_fanout 24
 
+# Route stage. The first run held 30 markers on M5 from its tenth detailed
+# routing pass on, so the stage stops after 20 passes, while the ECO keeps
+# route_passes. The stage reports the global router's overflow and each
+# corner's slack after repair, and connects the repair cells' supplies ahead
+# of detailed routing.
+set route_stage_passes 20
+set route_reports 1
+set route_connect_repaired 1
+
 # The partitions' views, a LEF and one Liberty model per corner, which the
 # rules copy or write into this level's build folder
 proc partition_views {master} {
