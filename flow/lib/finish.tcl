@@ -49,18 +49,40 @@ puts "finish: $stem.odb, $stem.def and $stem.v written"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stem.spef
-read_spef $stem.spef
+
+# Read the SPEF once, or once for each corner that the level lists in
+# final_spef_corners
+if {[info exists final_spef_corners]} {
+  foreach corner $final_spef_corners {
+    read_spef -corner $corner $stem.spef
+  }
+} else {
+  read_spef $stem.spef
+}
 report_figures final
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -corner $corner]
   set hold [sta::worst_slack -min -corner $corner]
-  puts [format "report: final %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  if {[info exists final_report_tns] && $final_report_tns} {
+    set tns [sta::total_negative_slack -max -corner $corner]
+    puts [format "report: final %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $corner $setup $tns $hold]
+  } else {
+    puts [format "report: final %s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+  }
 }
 report_checks -corner slow -path_delay max -group_path_count 20 -digits 1 > $report_dir/final_setup.rpt
 report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $report_dir/final_hold.rpt
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
+
+# add the level's own reports
+if {[file exists flow/$level/finish_reports.tcl]} {
+  source flow/$level/finish_reports.tcl
+}
 report_design_area
 
-# picture of the routed partition
-save_layout_image $stem.png
+# picture of the routed level
+if {![info exists final_image_height]} {
+  set final_image_height 800
+}
+save_layout_image $stem.png $final_image_height

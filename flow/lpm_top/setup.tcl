@@ -58,6 +58,13 @@ set route_stage_passes 20
 set route_reports 1
 set route_connect_repaired 1
 
+# Finish stage. The SPEF is read once for each corner, as sign-off reads it,
+# and the final timing lines give TNS too. The picture of the top is 1000
+# pixels tall.
+set final_spef_corners {slow fast}
+set final_report_tns 1
+set final_image_height 1000
+
 # The partitions' views, a LEF and one Liberty model per corner, which the
 # rules copy or write into this level's build folder
 proc partition_views {master} {
