@@ -15,7 +15,7 @@ $(call stage_rules,$(1),finish,finish,5_3_eco.odb,6_final.odb,flow/lib/image.tcl
 # layout stream from the final DEF
 $(BUILD)/$(1)/stamps/gds: $(BUILD)/$(1)/6_final.odb FORCE
 	@$(STAMP) $$@ "$(TOOLS)" klayout="$$(shell $(KLAYOUT) -v 2>/dev/null)" -- \
-	  $(BUILD)/$(1)/6_final.def flow/lib/gds.py
+	  $(BUILD)/$(1)/6_final.def flow/lib/gds.py flow/$(1)/setup.tcl
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/stamps/gds
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \

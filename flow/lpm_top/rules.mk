@@ -31,6 +31,7 @@ endef
 
 $(foreach master,$(PARTITIONS),$(foreach view,$(PARTITION_VIEWS),$(eval $(call partition_view,$(master),$(view)))))
 TOP_VIEWS := $(foreach master,$(PARTITIONS),$(foreach view,$(PARTITION_VIEWS),$(TOP)/views/$(master)/$(call view_file,$(master),$(view))))
+TOP_ABSTRACTS := $(foreach master,$(PARTITIONS),$(TOP)/views/$(master)/$(call view_file,$(master),abstract))
 
 $(eval $(call synth_rules,lpm_top,top,lpm_tile lpm_leaf))
 
@@ -59,13 +60,14 @@ $(eval $(call top_stage,eco,5_2_route.odb,5_3_eco.odb,flow/lib/extract.tcl flow/
 $(eval $(call top_stage,finish,5_3_eco.odb,6_final.odb,flow/lib/image.tcl flow/lpm_top/finish_reports.tcl flow/lpm_top/clock_procs.tcl,flow/lib/finish.tcl))
 
 # layout stream from the final DEF, with the partitions' streams where they exist
-$(TOP)/stamps/gds: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ "$(TOOLS)" klayout="$(shell $(KLAYOUT) -v 2>/dev/null)" -- $(TOP)/6_final.def flow/lpm_top/gds.py \
+$(TOP)/stamps/gds: $(TOP)/6_final.odb $(TOP_ABSTRACTS) FORCE
+	@$(STAMP) $@ "$(TOOLS)" klayout="$(shell $(KLAYOUT) -v 2>/dev/null)" -- $(TOP)/6_final.def flow/lib/gds.py \
+	  flow/lpm_top/setup.tcl $(TOP_ABSTRACTS) \
 	  $(wildcard $(foreach master,$(PARTITIONS),$(BUILD)/$(master)/6_final.gds))
 
 $(TOP)/6_final.gds: $(TOP)/stamps/gds
 	@LEVEL=lpm_top BUILD_DIR=$(TOP) PARTITIONS="$(PARTITIONS)" \
-	  $(RUN) lpm_top gds $(TOP)/logs/gds.log $(KLAYOUT) -b -zz -r flow/lpm_top/gds.py
+	  $(RUN) lpm_top gds $(TOP)/logs/gds.log $(KLAYOUT) -b -zz -r flow/lib/gds.py
 
 .PHONY: top-views top-floorplan top-pdn top-place top-stitch top-cts top-route top-eco top-final top-gds
 top-views: $(TOP_VIEWS)
