@@ -24,8 +24,8 @@ if {![info exists route_reports]} {
 }
 pin_access
 if {$route_reports} {
-  tee -variable route_log {global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $report_dir/route_congestion.rpt}
+  tee -variable route_log [list global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $report_dir/route_congestion.rpt]
   if {[regexp -line {^Total\s+.*\s(\d+)\s*$} $route_log -> overflow]} {
     puts "report: route overflow $overflow"
   }
@@ -62,6 +62,9 @@ if {$route_reports} {
       [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
   }
 }
+if {[llength [info procs report_hop_budgets]] > 0} {
+  report_hop_budgets route_repaired
+}
 
 # Route in detail, with the markers of every pass written out so that a slow
 # run can be read while it goes on. Both partitions held their last markers
@@ -75,7 +78,7 @@ detailed_route -output_drc $report_dir/route_drc.rpt -drc_report_iter_step 1 -dr
 
 # The platform's LEF has no antenna rules, so this finds nothing by
 # construction. It runs to show that.
-tee -variable antenna_log {check_antennas -report_file $report_dir/route_antenna.rpt}
+tee -variable antenna_log [list check_antennas -report_file $report_dir/route_antenna.rpt]
 
 # Count what the router left, which the finish stage and sign-off must see
 set violations 0

@@ -68,3 +68,14 @@ foreach pin [get_pins *u_icg/ENA] {
   set path [find_timing_paths -to $pin -path_delay max]
   puts [format "report: final gate enable %s slack %.1f ps" [get_full_name $pin] [get_property $path slack]]
 }
+
+# partition inputs against their budget windows
+report_hop_budgets final
+set hop_pins {}
+foreach master $partition_masters {
+  foreach inst [get_cells -filter "ref_name == $master"] {
+    lappend hop_pins {*}[get_pins [get_full_name $inst]/in_*]
+  }
+}
+report_checks -corner slow -path_delay max -to $hop_pins -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap} -digits 1 > $report_dir/final_hops.rpt
