@@ -111,6 +111,9 @@ ci-tile-gpl: tile-gpl
 # clock tree, routing and final views of the partitions
 -include flow/backend.mk
 
+# views for chip integration, from a finished build
+include flow/handoff.mk
+
 # whole-design targets
 .PHONY: place checks signoff
 place: tile-place leaf-place top-place

@@ -13,7 +13,7 @@ echo "== $level $stage: started $(date +%H:%M:%S), log $log"
 start=$SECONDS
 
 # show the flow's own progress lines while the tool runs
-if ! "$@" 2>&1 | tee "$log" | { grep --line-buffered -E '^(synth|floorplan|scan|pdn|place|check|abstract|image|report):|^\[ERROR' || true; }; then
+if ! "$@" 2>&1 | tee "$log" | { grep --line-buffered -E '^(synth|floorplan|scan|pdn|place|check|abstract|image|report|handoff):|^\[ERROR' || true; }; then
   tail -n 20 "$log"
   echo "== $level $stage: FAILED after $((SECONDS - start)) s"
   exit 1
