@@ -39,6 +39,21 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# handoff_top_view VIEW FILE: the top's abstract or timing model, one
+# session each
+define handoff_top_view
+.PHONY: handoff-lpm_top-view-$(1)
+handoff-lpm_top-view-$(1): handoff-lpm_top-collect
+	@VIEW=$(1) BUILD=$(BUILD) OUTPUT=$(HANDOFF)/lpm_top/$(2) \
+	  $(RUN) lpm_top handoff_view_$(1) $(HANDOFF_LOGS)/lpm_top_view_$(1).log \
+	  $(OPENROAD) -no_init -no_splash -threads 1 -exit flow/handoff/top_views.tcl
+
+handoff-lpm_top: handoff-lpm_top-view-$(1)
+endef
+
+$(eval $(call handoff_top_view,abstract,lpm_top.lef))
+$(foreach corner,$(CORNERS),$(eval $(call handoff_top_view,$(corner),lpm_top_$(corner).lib)))
+
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 	@ls -l $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level))
 
