@@ -34,13 +34,13 @@ or ``fast`` and ``MODE`` for ``func`` or ``shift``.
      - all
      - Final netlist with every fill and tap cell and the supply pins, for LVS
    * - ``LEVEL.lef``
-     - ``lpm_tile``, ``lpm_leaf``
-     - Abstract of the partition, with its signal and supply pins on M5 and
-       obstructions on M1 to M5
+     - all
+     - Abstract of the level. The partitions have their pins on M5, and the
+       top has its signal pins on M4 and M5 and its supplies on M9.
    * - ``LEVEL_CORNER.lib``
-     - ``lpm_tile``, ``lpm_leaf``
-     - Timing model of the partition, one per corner. ``slow`` and ``fast``
-       are for timing, ``typical`` for power.
+     - all
+     - Timing model of the level, one per corner. ``slow`` and ``fast`` are
+       for timing, ``typical`` for power.
    * - ``LEVEL_CORNER.spef``
      - all
      - Parasitics that the sign-off extracted from the final layout
@@ -65,7 +65,15 @@ It never rebuilds a level. If one of these files is missing, or a sign-off
 extraction is older than the level's database, the level's collect step lists
 the files and stops. Each run empties the level's folder first to avoid
 mixing two builds in one folder. On three cores the whole target takes about
-three minutes, mostly in the eighteen constraint sessions.
+four minutes, mostly in the eighteen constraint sessions.
+
+The partitions' abstracts and timing models are copies of the flow's. The
+top's are written by ``flow/handoff/top_views.tcl`` in the same way, one
+corner per session, from its functional constraints without their driving
+cells, which ``write_timing_model`` would otherwise add into every arc. Note
+that the top's model counts its setup, hold and clock-to-output times from
+the ``clk`` pin, while its port budgets count from the mean clock arrival at
+its registers, as the integration notes describe.
 
 The netlists are written from the final database by
 ``flow/handoff/netlist.tcl``. The fill and tap cells that ``LEVEL.v`` leaves
@@ -112,7 +120,7 @@ views as an integrator does. Each check writes its log to
 ``build/checks/handoff/logs``. A check passes only when its tool exits
 cleanly and prints no ``FAIL`` line and no warning or error. A cell or pin
 that does not link is only a warning to the tools, and it fails the check. A
-missing tool, view or sign-off report fails it too. The 29 checks take about
+missing tool, view or sign-off report fails it too. The 30 checks take about
 six minutes.
 
 .. list-table::
@@ -129,8 +137,7 @@ six minutes.
      - ``LEVEL_lvs.v`` with the cells', macros' and partitions' LEF
      - The netlist links with no missing cell or pin
    * - ``pins LEVEL``
-     - A partition's ``LEVEL.lef``, its three ``LEVEL_CORNER.lib`` and
-       ``LEVEL.gds``
+     - ``LEVEL.lef``, the three ``LEVEL_CORNER.lib`` and ``LEVEL.gds``
      - Every signal pin of the LEF has a Liberty pin of the same name and
        direction at every corner and a labelled pin shape in the GDS on the
        same layer with the same corners, and no view has a pin that the LEF
@@ -157,10 +164,10 @@ five minutes.
 Limits of the views
 -------------------
 
-``make handoff`` writes a LEF abstract and Liberty models of the partitions
-only. None is written for ``lpm_top`` itself.
+The top's timing models are checked for their pins only, and no chip-level
+netlist is linked against them.
 
-The partitions' Liberty models list ``VDD`` and ``VSS`` as plain input pins,
+The Liberty models list ``VDD`` and ``VSS`` as plain input pins,
 as ``write_timing_model`` writes them, without ``pg_pin`` groups. The pins
 check therefore compares the supplies by name only. In the GDS a supply is
 labelled on one of its shapes, and its other pin shapes are matched to the

@@ -88,10 +88,10 @@ if [[ " $checks " == *" link "* ]]; then
   done
 fi
 
-# partition pins in the LEF, the Liberty and the layout
+# pins in the LEF, the Liberty and the layout
 if [[ " $checks " == *" pins "* ]]; then
   for level in $levels; do
-    [ "$level" = lpm_top ] || run "pins $level" pins $level
+    run "pins $level" pins $level
   done
 fi
 
