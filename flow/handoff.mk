@@ -59,8 +59,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
 # Check the views as an integrator reads them
 handoff-check:
-	HANDOFF=$(HANDOFF) scripts/handoff_check.sh
+	HANDOFF=$(HANDOFF) SIGNOFF=$(BUILD)/signoff scripts/handoff_check.sh
 
 # Feed each check a broken view and expect it to fail
 handoff-faults:
-	HANDOFF=$(HANDOFF) tests/handoff_faults.sh
+	HANDOFF=$(HANDOFF) SIGNOFF=$(BUILD)/signoff tests/handoff_faults.sh
