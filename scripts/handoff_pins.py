@@ -126,8 +126,9 @@ for label in stray_labels:
 
 signals = len(set(lef_pins) - supplies)
 if problems:
-    print("FAIL %s layout: the LEF and %s differ in %d items: %s" % (
-        check, gds_file, len(problems), "; ".join(problems[:10])))
+    items = "1 item" if len(problems) == 1 else "%d items" % len(problems)
+    print("FAIL %s layout: the LEF and %s differ in %s: %s" % (
+        check, gds_file, items, "; ".join(problems[:10])))
     sys.exit(1)
 print("PASS %s layout: %d signal pins match by name, layer and shape, and %d supply shapes of %s" % (
     check, signals, len(supply_shapes), ", ".join(sorted(supplies))))

@@ -83,7 +83,8 @@ foreach corner {slow typical fast} {
   }
   if {[llength $problems] > 0} {
     incr failures
-    puts "FAIL $check $corner Liberty: differs from the LEF in [llength $problems] items: [join [lrange $problems 0 9] {; }]"
+    set items [expr {[llength $problems] == 1 ? "1 item" : "[llength $problems] items"}]
+    puts "FAIL $check $corner Liberty: differs from the LEF in $items: [join [lrange $problems 0 9] {; }]"
   } else {
     puts "PASS $check $corner Liberty: [dict size $lef_pins] signal pins match the LEF by name and direction"
   }
