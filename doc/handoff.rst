@@ -88,12 +88,12 @@ Constraints
 -----------
 
 The project's SDC files in ``constraints/`` count every port delay from the
-registers' mean clock arrival, which they find through the sign-off's helper
-script. ``flow/handoff/sdc.tcl`` reads the final database, the corner's
-Liberty, the partitions' views at that corner and the sign-off's parasitics,
-reads the level's SDC as the sign-off does, and writes the constraints back
-with ``write_sdc``. The written file names no helper procedure, and a timer
-reads it on its own.
+registers' mean clock arrival, which they find through the sign-off tool's
+``/opt/signoff/sdc.tcl`` (``at_mean_arrival``). ``flow/handoff/sdc.tcl`` reads
+the final database, the corner's Liberty, the partitions' views at that corner
+and the sign-off's parasitics, reads the level's SDC as the sign-off does, and
+writes the constraints back with ``write_sdc``. The written file calls none of
+the tool's procedures, and a timer reads it on its own.
 
 Each port delay keeps the ``-reference_pin`` of the register nearest the mean
 arrival. The sign-off picks that register at each corner on its own (on the
