@@ -261,6 +261,5 @@ existed.
      - Not settled
      - Measured. The tile's electrical check passes at every corner, with
        no pin over 320 ps.
-     - The tile's sign-off run
-     - The tile's sign-off electrical check (not yet run)
+     - The tile's sign-off electrical check
 
