@@ -654,9 +654,9 @@ rows.append(["Insertion delay", ps(clock["SS"]["insertion"]), ps(clock["FF"]["in
              "%s (estimate)" % ps(flow_flops[3])])
 text += table(["Item (ps)", "Flat, SS", "Flat, FF", "Top's flow, SS"], rows, [34, 22, 22, 22])
 text += [
-    "Limits: taps within %g ps at SS, skew %g ps, insertion delay %g ps. The flat"
+    "The limits are %g ps between taps at SS, %g ps of skew and %g ps of insertion"
     % (clock["SS"]["spread_limit"], clock["SS"]["skew_limit"], clock["SS"]["insertion_limit"]),
-    "report reads %s at SS and %s at FF over %d flops. The latest flop at SS is" % (
+    "delay. The flat report reads %s at SS and %s at FF over %d flops. The latest flop at SS is" % (
         clock["SS"]["verdict"], clock["FF"]["verdict"], clock["SS"]["flops"]),
     "``%s`` and the earliest ``%s``. At SS, %d drivers" % (
         clock["SS"]["latest"][1], clock["SS"]["earliest"][1], clock["SS"]["unannotated"]),
@@ -719,8 +719,8 @@ text += table(["Level", "Standard cells (mW)", "Memories (mW)", "Total (mW)"], r
 if tiles_uncounted:
     text += [
         "The top's total of this run counts each ``lpm_tile`` at 0 mW",
-        "(``power/instances.tsv``), so it is not the engine's power. Add four tiles'",
-        "own figures to it.",
+        "(``power/instances.tsv``), so it is not the engine's power. To get that, add",
+        "the tile's own total four times.",
         "",
     ]
     notes.append("the top's sign-off power counts the tiles at 0 mW")
