@@ -627,6 +627,16 @@ text += [
     "",
 ]
 
+verdicts = []
+for level in LEVELS:
+    report = reports[level]
+    if "verdict" not in report or "checks" not in report:
+        fail("%s/signoff/%s/report.json has no verdict" % (build, level))
+    open_checks = sorted(name for name, entry in report["checks"].items() if entry.get("status") not in ("pass", "n/a"))
+    verdicts.append(["``%s``" % level, report["verdict"], ", ".join(open_checks) if open_checks else "none"])
+text += ["The sign-off of each level in this build reads:", ""]
+text += table(["Level", "Verdict", "Checks not passed"], verdicts, [25, 25, 50])
+
 text += section("Footprint")
 rows = [["``lpm_top``", "%.3f x %.3f um" % die, "``%s/lpm_top/6_final.def`` (DIEAREA)" % build]]
 for level in ("lpm_tile", "lpm_leaf"):
@@ -735,8 +745,9 @@ text += [
     "The testbench prints no latency for the first lookup after idle on its own.",
     "It checks every lookup against %d cycles and reports the range over each run."
     % latency_expected,
-    "Every lookup of the idle runs follows an idle gap, so the range covers the",
-    "first lookup after idle, and the figure alone is not measured.",
+    "The idle runs send single lookups and a burst after long idle gaps, so the",
+    "range covers the first lookup after idle, but that lookup's own figure is not",
+    "printed and is not measured.",
     "",
 ]
 text += table(["Run", "Netlist", "Results", "Latency (cycles)", "Bench"], rows, [25, 35, 12, 16, 12])
