@@ -36,7 +36,8 @@ or ``fast`` and ``MODE`` for ``func`` or ``shift``.
    * - ``LEVEL.lef``
      - all
      - Abstract of the level. The partitions have their pins on M5, and the
-       top has its signal pins on M4 and M5 and its supplies on M9.
+       top has its signal pins on M4 and M5, its clock on M7 and its
+       supplies on M9.
    * - ``LEVEL_CORNER.lib``
      - all
      - Timing model of the level, one per corner. ``slow`` and ``fast`` are

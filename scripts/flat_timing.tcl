@@ -94,11 +94,12 @@ dict for {level copies} $instances {
     }
   }
 }
-report_parasitic_annotation > $out/annotation.rpt
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set annotation [exec cat $out/annotation.rpt]
-if {[regexp {Not annotated nets\s*(\d+)} $annotation -> unannotated] && $unannotated > 0} {
-  puts "$check: $unannotated nets without parasitics, see $out/annotation.rpt"
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  give_up "no count of unannotated drivers in $out/annotation.rpt"
 }
+puts "INFO $check: $unannotated drivers without parasitics, listed in $out/annotation.rpt"
 
 # The constraints propagate the clock once this is set.
 set ::clock_tree_built 1
