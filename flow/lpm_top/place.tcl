@@ -155,10 +155,10 @@ if {[llength $hops] > 0} {
   foreach hop $hops {
     lassign $hop net driver load
     set name [$net getName]
-    set leg [odb::dbNet_create $block hop_${index}_leg]
-    set tail [odb::dbNet_create $block hop_${index}_tail]
+    set leg [odb::dbNet_create $block detour_${index}_leg]
+    set tail [odb::dbNet_create $block detour_${index}_tail]
     foreach {suffix input output sites} [list upstream $net $leg $sites_driver downstream $leg $tail $sites_load] {
-      set inst [odb::dbInst_create $block $hop_master hop_${index}_$suffix]
+      set inst [odb::dbInst_create $block $hop_master detour_${index}_$suffix]
       [$inst findITerm A] connect $input
       [$inst findITerm Y] connect $output
       lassign [lindex $sites $index] x y orientation
@@ -221,7 +221,7 @@ estimate_parasitics -placement
 
 # report timing at the slow corner, and the cells without taps
 report_figures place
-puts "report: place hop buffers [llength [get_cells -quiet hop_*]]"
+puts "report: place detour buffers [llength [get_cells -quiet detour_*]]"
 set taps 0
 set tap_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
