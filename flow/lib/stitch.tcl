@@ -19,6 +19,10 @@ proc port_center {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc distance {point x y} {
+  expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+}
+
 # Place a new buffer on the nearest free site to a point; detailed placement
 # legalizes it below
 proc add_buffer {name input output point} {
@@ -42,17 +46,34 @@ if {[llength $flops] == 0} {
 }
 puts "scan: [llength $flops] scan flops to stitch"
 
-# Order the flops by nearest neighbour from the scan_in pin. Distances are
-# Manhattan, in database units.
+# End the chain on the flop nearest the scan_out pin, so that the port buffer
+# sits beside the register that drives it
+lassign [port_center scan_out] x y
+set best 0
+set best_distance -1
+set index 0
+foreach flop $flops {
+  set distance [distance [lrange $flop 1 2] $x $y]
+  if {$best_distance < 0 || $distance < $best_distance} {
+    set best $index
+    set best_distance $distance
+  }
+  incr index
+}
+set last [lindex $flops $best 0]
+set remaining [lreplace $flops $best $best]
+puts [format "scan: last flop %s, %.1f um from scan_out" [$last getName] [ord::dbu_to_microns $best_distance]]
+
+# Order the other flops by nearest neighbour from the scan_in pin. Distances
+# are Manhattan, in database units.
 lassign [port_center scan_in] x y
 set order {}
-set remaining $flops
 while {[llength $remaining] > 0} {
   set best 0
   set best_distance -1
   set index 0
   foreach flop $remaining {
-    set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+    set distance [distance [lrange $flop 1 2] $x $y]
     if {$best_distance < 0 || $distance < $best_distance} {
       set best $index
       set best_distance $distance
@@ -64,6 +85,7 @@ while {[llength $remaining] > 0} {
   lassign [lrange $flop 1 2] x y
   set remaining [lreplace $remaining $best $best]
 }
+lappend order $last
 
 # take the flops off the tie net
 set tie_net [$block findNet scan_tie_lo]
@@ -92,7 +114,7 @@ foreach inst [lrange $order 1 end] {
   set previous $inst
 }
 
-# Reconnect scan_out, which the RTL ties low, to the last flop through a buffer
+# take the RTL's tie low off scan_out
 set out_net [[$block findBTerm scan_out] getNet]
 foreach iterm [$out_net getITerms] {
   set driver [$iterm getInst]
@@ -100,11 +122,18 @@ foreach iterm [$out_net getITerms] {
     odb::dbInst_destroy $driver
   }
 }
-set last_output [$previous findITerm QN]
+
+# Drive scan_out from the last flop's QN through a buffer of its own. Repair
+# once rebuffered the QN net with the port buffer behind a buffer that also
+# drove datapath loads, so the buffer and its net to the pin are kept out of
+# repair.
+set last_output [$last findITerm QN]
 if {[$last_output getNet] eq "NULL"} {
-  $last_output connect [odb::dbNet_create $block [$previous getName]_scan]
+  $last_output connect [odb::dbNet_create $block [$last getName]_scan]
 }
-add_buffer scan_out_buffer [$last_output getNet] $out_net [port_center scan_out]
+set out_buffer [add_buffer scan_out_buffer [$last_output getNet] $out_net [port_center scan_out]]
+$out_buffer setDoNotTouch 1
+$out_net setDoNotTouch 1
 
 # drop the tie that held SI low
 foreach iterm [$tie_net getITerms] {
@@ -120,11 +149,12 @@ set length 0
 set previous_point [port_center scan_in]
 foreach inst $order {
   set point [center $inst]
-  set length [expr {$length + abs([lindex $point 0] - [lindex $previous_point 0]) + abs([lindex $point 1] - [lindex $previous_point 1])}]
+  set length [expr {$length + [distance $point {*}$previous_point]}]
   set previous_point $point
 }
+set length [expr {$length + [distance [port_center scan_out] {*}$previous_point]}]
 puts [format "scan: one chain of %d flops from %s to %s, about %.0f um of wire" \
-  [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName] [ord::dbu_to_microns $length]]
+  [llength $order] [$first getName] [$last getName] [ord::dbu_to_microns $length]]
 
 # Buffer scan_en and test_mode for their fanout. Repair skips nets under case
 # analysis, so it is lifted for this step alone.
@@ -156,6 +186,14 @@ if {[regexp {\[ERROR DPL} $placement_log]} {
 }
 puts "check: placement legal"
 estimate_parasitics -placement
+
+# check the scan_out driver
+set out_driver [[$out_net getFirstOutput] getInst]
+set out_input [[$out_driver findITerm A] getNet]
+if {$out_driver ne $out_buffer || [$out_input getFirstOutput] ne $last_output} {
+  utl::error FLW 44 "scan_out is no longer driven from [$last getName] through scan_out_buffer"
+}
+puts "scan: scan_out driven from [$last getName] through scan_out_buffer"
 
 report_figures stitch
 save_stage
