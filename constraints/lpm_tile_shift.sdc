@@ -33,7 +33,16 @@ set_input_transition -max 50 [get_ports {in_* rst_n scan_en test_mode scan_in}]
 set_input_transition -min 10 [get_ports {in_* rst_n scan_en test_mode scan_in}]
 set_load 10 [get_ports {out_* scan_out}]
 
-set outside [at_mean_arrival clk]
+# Count the budgets from the register nearest the mean clock arrival. A flow
+# session with several corners names the slow one in budget_corner, and the
+# register is then picked at that corner alone, as sign-off picks it. OpenSTA
+# keeps one reference pin per port and clock edge, and a second one given
+# for -min replaces the first for -max too, so both sides share it.
+if {[info exists ::budget_corner]} {
+  set outside [budget_reference clk $::budget_corner]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Let an input change up to 35 ps before this block's mean clock edge: 20 ps between the partitions' mean
 # arrivals (the tap target; the top's tree gave 10.2 ps between taps and the tiles' trees are copies) and

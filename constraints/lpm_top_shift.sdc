@@ -25,7 +25,16 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk rst_n req_valid req_data[*] scan_en test_mode scan_in[*]}]
 set_load 4 [get_ports {req_ready res_valid res_data[*] scan_out[*]}]
 
-set outside [at_mean_arrival clk]
+# Count the budgets from the register nearest the mean clock arrival. A flow
+# session with several corners names the slow one in budget_corner, and the
+# register is then picked at that corner alone, as sign-off picks it. OpenSTA
+# keeps one reference pin per port and clock edge, and a second one given
+# for -min replaces the first for -max too, so both sides share it.
+if {[info exists ::budget_corner]} {
+  set outside [budget_reference clk $::budget_corner]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # parser, west edge
 set_input_delay {*}$outside -max 450 [get_ports {req_valid req_data[*]}]

@@ -58,9 +58,41 @@ proc read_lefs {} {
   }
 }
 
+# The words '-clock CLOCK -reference_pin PIN' for the register that
+# at_mean_arrival picks when the session holds this corner alone
+proc budget_reference {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} {
+    return [list -clock $name]
+  }
+  set mean [dict get $means $corner]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name $corner]} {
+      continue
+    }
+    set offset [expr {abs([dict get $rising $name $corner] - $mean)}]
+    lappend ranked [list $offset [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    utl::error FLW 2 "$name reaches no register upright at the $corner corner"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset label pin
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Read the SDC and fail on any object that it names and the design lacks, so
 # that a constraint never drops out silently.
 proc read_constraints {} {
+  # Sign-off times each corner in a session of its own. With several corners
+  # loaded, the SDCs take the register that sign-off picks at the slow corner.
+  if {[llength [sta::scenes]] > 1} {
+    set ::budget_corner slow
+  } else {
+    unset -nocomplain ::budget_corner
+  }
+
   foreach sdc $::env(SDC) {
     tee -variable sdc_log [list read_sdc $sdc]
     set misses [regexp -all -line {^\[WARNING STA-\d+\].*(not found|no valid objects|matched no)} $sdc_log]

@@ -2,7 +2,6 @@
 
 source flow/lib/common.tcl
 
-set ::clock_tree_built 1
 load_stage
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -15,6 +14,12 @@ exec env STAGE_INPUT=$::env(STAGE_INPUT) SPEF_OUTPUT=$spef \
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Read the constraints again with the extracted wires. Read before them,
+# at_mean_arrival picked a register whose clock came 16 ps after the one that
+# sign-off picks on the tile, and every port budget looked that much easier.
+set ::clock_tree_built 1
+read_constraints
 
 # trim the clock tree where the level has a script for it
 if {[file exists flow/$level/clock_trim.tcl]} {
@@ -39,12 +44,8 @@ set slews [slew_violations]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup $hold $slews]
 
 # Setup is repaired to 20 ps and hold to 15 ps, unless a level sets margins
-# of its own. Sign-off counts port budgets from each corner's own mean
-# arrival, while this session, with both corners loaded, counts them from
-# the register nearest the mean at both; on the tile that register stood
-# 16 ps later at SS, and scan_out missed its budget by 5.1 ps at sign-off
-# with 11.0 ps to spare here. Routing the new hold buffers took up to 7 ps
-# of a 10 ps hold margin.
+# of its own. Routing the new hold buffers took up to 7 ps of a 10 ps hold
+# margin.
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin 20
 }

@@ -3,7 +3,6 @@
 source flow/lib/common.tcl
 source flow/lib/image.tcl
 
-set ::clock_tree_built 1
 load_stage
 
 # Fill every row with plain fillers of each Vt, since a gap takes a filler of
@@ -59,6 +58,10 @@ if {[info exists final_spef_corners]} {
 } else {
   read_spef $stem.spef
 }
+
+# time the budgets against the extracted wires
+set ::clock_tree_built 1
+read_constraints
 report_figures final
 foreach corner {slow fast} {
   set setup [sta::worst_slack -max -corner $corner]

@@ -2,7 +2,6 @@
 
 source flow/lib/common.tcl
 
-set ::clock_tree_built 1
 load_stage
 set_wire_rc -clock -layer M5
 
@@ -34,6 +33,12 @@ if {$route_reports} {
     -congestion_report_file $report_dir/route_congestion.rpt
 }
 estimate_parasitics -global_routing
+
+# Read the constraints again now that the wires have delay. Read before them,
+# at_mean_arrival picked a register whose clock came 16 ps after the one that
+# sign-off picks on the tile, and every port budget looked that much easier.
+set ::clock_tree_built 1
+read_constraints
 report_figures route_global
 
 # Repair at global route, with the moved cells routed again. The margins
