@@ -6,8 +6,7 @@ load_stage
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -23,6 +22,16 @@ proc distance {point x y} {
   expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
 }
 
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $bterm connect $net
+  }
+  return $net
+}
+
 # Place a new buffer on the nearest free site to a point; detailed placement
 # legalizes it below
 proc add_buffer {name input output point} {
@@ -34,7 +43,8 @@ proc add_buffer {name input output point} {
   return $inst
 }
 
-# collect the scan flops
+# Collect the scan flops. Flops without a scan twin, such as the top's reset
+# synchronizer with its asynchronous clear, stay out of the chain.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -44,11 +54,11 @@ foreach inst [$block getInsts] {
 if {[llength $flops] == 0} {
   utl::error FLW 40 "no scan flops to stitch"
 }
-puts "scan: [llength $flops] scan flops to stitch"
+puts "scan: [llength $flops] scan flops to stitch from $scan_in_port to $scan_out_port"
 
 # End the chain on the flop nearest the scan_out pin, so that the port buffer
 # sits beside the register that drives it
-lassign [port_center scan_out] x y
+lassign [port_center $scan_out_port] x y
 set best 0
 set best_distance -1
 set index 0
@@ -62,11 +72,11 @@ foreach flop $flops {
 }
 set last [lindex $flops $best 0]
 set remaining [lreplace $flops $best $best]
-puts [format "scan: last flop %s, %.1f um from scan_out" [$last getName] [ord::dbu_to_microns $best_distance]]
+puts [format "scan: last flop %s, %.1f um from %s" [$last getName] [ord::dbu_to_microns $best_distance] $scan_out_port]
 
 # Order the other flops by nearest neighbour from the scan_in pin. Distances
 # are Manhattan, in database units.
-lassign [port_center scan_in] x y
+lassign [port_center $scan_in_port] x y
 set order {}
 while {[llength $remaining] > 0} {
   set best 0
@@ -89,13 +99,12 @@ lappend order $last
 
 # take the flops off the tie net
 set tie_net [$block findNet scan_tie_lo]
-set tie_cell [$block findInst scan_tie_lo_cell]
 $tie_net setDoNotTouch 0
 
 # Buffer scan_in into the first flop
 set first [lindex $order 0]
 set chain_net [odb::dbNet_create $block scan_chain_in]
-add_buffer scan_in_buffer [[$block findBTerm scan_in] getNet] $chain_net [port_center scan_in]
+add_buffer scan_in_buffer [port_net $scan_in_port] $chain_net [port_center $scan_in_port]
 [$first findITerm SI] disconnect
 [$first findITerm SI] connect $chain_net
 
@@ -114,13 +123,29 @@ foreach inst [lrange $order 1 end] {
   set previous $inst
 }
 
-# take the RTL's tie low off scan_out
-set out_net [[$block findBTerm scan_out] getNet]
-foreach iterm [$out_net getITerms] {
-  set driver [$iterm getInst]
-  if {[string match TIE* [[$driver getMaster] getName]]} {
-    odb::dbInst_destroy $driver
+# Remove the tie low on scan_out, which the RTL leaves there, with any port
+# buffer that placement put behind it
+set out_net [port_net $scan_out_port]
+set net $out_net
+while {$net ne "NULL"} {
+  set driver [$net getFirstOutput]
+  set upstream NULL
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match BUF* $master]} {
+      set upstream [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+    } else {
+      utl::error FLW 43 "$scan_out_port is driven by $master"
+    }
   }
+  if {$net ne $out_net && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  set net $upstream
 }
 
 # Drive scan_out from the last flop's QN through a buffer of its own, and
@@ -132,7 +157,7 @@ set last_output [$last findITerm QN]
 if {[$last_output getNet] eq "NULL"} {
   $last_output connect [odb::dbNet_create $block [$last getName]_scan]
 }
-add_buffer scan_out_buffer [$last_output getNet] $out_net [port_center scan_out]
+add_buffer scan_out_buffer [$last_output getNet] $out_net [port_center $scan_out_port]
 $out_net setDoNotTouch 1
 
 # drop the tie that held SI low
@@ -141,25 +166,26 @@ foreach iterm [$tie_net getITerms] {
     utl::error FLW 41 "[[$iterm getInst] getName] is still tied low"
   }
 }
-odb::dbInst_destroy $tie_cell
+odb::dbInst_destroy [$block findInst scan_tie_lo_cell]
 odb::dbNet_destroy $tie_net
 
 # Report the chain's length and its Manhattan wire
 set length 0
-set previous_point [port_center scan_in]
+set previous_point [port_center $scan_in_port]
 foreach inst $order {
   set point [center $inst]
   set length [expr {$length + [distance $point {*}$previous_point]}]
   set previous_point $point
 }
-set length [expr {$length + [distance [port_center scan_out] {*}$previous_point]}]
-puts [format "scan: one chain of %d flops from %s to %s, about %.0f um of wire" \
+set length [expr {$length + [distance [port_center $scan_out_port] {*}$previous_point]}]
+puts [format "scan: chain of %d flops from %s to %s, about %.0f um of wire" \
   [llength $order] [$first getName] [$last getName] [ord::dbu_to_microns $length]]
 
-# Buffer scan_en and test_mode for their fanout. Repair skips nets under case
-# analysis, so it is lifted for this step alone.
+# Buffer the level's scan controls for their fanout. Repair skips nets under
+# case analysis, and scan_en switches on the tester, so it is lifted until
+# the chain is repaired.
 unset_case_analysis [get_ports {scan_en test_mode}]
-foreach port {scan_en test_mode} {
+foreach port $scan_control_ports {
   set net [[$block findBTerm $port] getNet]
   set loads [llength [$net getITerms]]
   set inst [$block findInst ${port}_buffer]
@@ -173,11 +199,14 @@ foreach port {scan_en test_mode} {
   }
   puts "scan: $port drives $loads pins"
 }
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# legalize the new buffers
+# repair the chain's long links
+estimate_parasitics -placement
+repair_design {*}$scan_repair_options
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+
+# legalize the new cells
 detailed_placement
 drop_padding
 tee -variable placement_log {check_placement -verbose}
@@ -188,7 +217,8 @@ puts "check: placement legal"
 estimate_parasitics -placement
 
 # Check that scan_out is reached from the last flop through buffers alone,
-# and count those that also drive other loads
+# and count those that also drive other loads. On the top the last flop lies
+# far from scan_out[0], and repair shares the repeaters of that wire.
 set inst [[$out_net getFirstOutput] getInst]
 set buffers {}
 set shared 0
@@ -201,9 +231,9 @@ while {[string match BUF* [[$inst getMaster] getName]]} {
   }
 }
 if {$inst ne $last || [lindex $buffers 0] ne "scan_out_buffer"} {
-  utl::error FLW 44 "scan_out is not driven from [$last getName] through scan_out_buffer"
+  utl::error FLW 44 "$scan_out_port is not driven from [$last getName] through scan_out_buffer"
 }
-puts "scan: scan_out driven from [$last getName] through [join [lreverse $buffers] {, }], $shared of them shared with other loads"
+puts "scan: $scan_out_port driven from [$last getName] through [join [lreverse $buffers] {, }], $shared of them shared with other loads"
 
 report_figures stitch
 save_stage

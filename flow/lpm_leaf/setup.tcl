@@ -3,6 +3,12 @@
 set macro_masters {fakeram_256x128}
 set scan_keep_patterns {}
 
+# scan ports, and the controls that stitching buffers
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_control_ports {scan_en test_mode}
+set scan_repair_options {}
+
 # keep-out around each macro, in um
 set macro_halo_x 1.0
 set macro_halo_y 1.0

@@ -53,7 +53,7 @@ $(eval $(call top_stage,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl))
 $(eval $(call top_stage,pdn,2_floorplan.odb,3_pdn.odb,))
 $(eval $(call top_stage,place,3_pdn.odb,4_place.odb,flow/lib/checks.tcl))
 
-$(eval $(call top_stage,stitch,4_place.odb,4_2_stitch.odb,))
+$(eval $(call top_stage,stitch,4_place.odb,4_2_stitch.odb,,flow/lib/stitch.tcl))
 $(eval $(call top_stage,clock_tree,4_2_stitch.odb,5_1_cts.odb,flow/lpm_top/clock_procs.tcl))
 $(eval $(call top_stage,route,5_1_cts.odb,5_2_route.odb,,flow/lib/route.tcl))
 $(eval $(call top_stage,eco,5_2_route.odb,5_3_eco.odb,flow/lib/extract.tcl flow/lpm_top/clock_trim.tcl flow/lpm_top/clock_procs.tcl,flow/lib/eco.tcl))

@@ -44,6 +44,12 @@ set setup_margin 10
 set repeater_length 100
 set repair_margin 20
 
+# Scan chain 0 is the top's own. The partitions carry chains 1 to 5.
+set scan_in_port {scan_in[0]}
+set scan_out_port {scan_out[0]}
+set scan_control_ports {}
+set scan_repair_options [list -max_wire_length $repeater_length -slew_margin $repair_margin -cap_margin $repair_margin]
+
 # Largest fanout that repair leaves on a net. Without a bound, repair at
 # global route left one result-select net with 115 loads on a BUFx10 over
 # 31.5 x 27.3 um, which read up to 357 ps of slew at sign-off against 320.
