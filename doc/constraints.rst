@@ -70,6 +70,15 @@ the reference pin, so you can read every budget below as time from the mean
 edge of that level. The registers on port paths must lie within 30 ps of the
 mean, which the top's clock tree script reports.
 
+Sign-off times each corner in a session of its own, while the flow's stages
+load the slow and fast corners together. In those stages ``read_constraints``
+sets ``budget_corner``, and the SDCs then take the register nearest the mean
+at the slow corner alone, as sign-off does at SS. OpenSTA keeps one reference
+pin for each port and clock edge, so the ``-min`` delays use the same
+register. The route, ECO and finish stages read the constraints again once
+the wires have delay, because a register picked without them can lie 16 ps
+from the one that sign-off picks.
+
 Top-level ports
 ---------------
 
