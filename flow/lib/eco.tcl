@@ -155,8 +155,29 @@ dict for {name net} $changed {
 puts "eco: [dict size $changed] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/eco_congestion.rpt
 
-# route the changed nets
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -verbose 1
+# Route the changed nets. Rip-up can reach a net that was left routed, and
+# the router then stops with DRT-1231 on a pin of it that has no access
+# point (stage3_data[74]/D on the tile). Destroy the wires of those nets as
+# well and route again, so that their pins get access points.
+set route_attempts 1
+while {[catch {tee -variable route_log [list detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_passes -verbose 1]} message]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || $route_attempts >= 3} {
+    error $message
+  }
+  foreach {line name} $pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 45 "no pin $name to route again"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: [$net getName] at $name to route again"
+  }
+  incr route_attempts
+}
 set violations 0
 if {[file exists $report_dir/eco_drc.rpt]} {
   set file [open $report_dir/eco_drc.rpt]
