@@ -9,6 +9,7 @@ define backend_rules
 $(call stage_rules,$(1),stitch,stitch,4_place.odb,4_2_stitch.odb,)
 $(call stage_rules,$(1),cts,cts,4_2_stitch.odb,5_1_cts.odb,)
 $(call stage_rules,$(1),route,route,5_1_cts.odb,5_2_route.odb,)
+$(call stage_rules,$(1),route_trial,route_trial,5_1_cts.odb,5_2_route_trial.odb,)
 $(call stage_rules,$(1),eco,eco,5_2_route.odb,5_3_eco.odb,flow/lib/extract.tcl)
 $(call stage_rules,$(1),finish,finish,5_3_eco.odb,6_final.odb,flow/lib/image.tcl)
 
@@ -27,10 +28,11 @@ $(call view_rules,$(1),typical,$(1)_typical.lib)
 $(call view_rules,$(1),fast,$(1)_fast.lib)
 $(call view_rules,$(1),abstract,$(1).lef)
 
-.PHONY: $(2)-stitch $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-gds $(2)-views
+.PHONY: $(2)-stitch $(2)-cts $(2)-route $(2)-route-trial $(2)-eco $(2)-final $(2)-gds $(2)-views
 $(2)-stitch: $(BUILD)/$(1)/4_2_stitch.odb
 $(2)-cts: $(BUILD)/$(1)/5_1_cts.odb
 $(2)-route: $(BUILD)/$(1)/5_2_route.odb
+$(2)-route-trial: $(BUILD)/$(1)/5_2_route_trial.odb
 $(2)-eco: $(BUILD)/$(1)/5_3_eco.odb
 $(2)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
 $(2)-gds: $(BUILD)/$(1)/6_final.gds
