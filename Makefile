@@ -20,6 +20,12 @@ export FLOW_HOME
 export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
+# Floorplan script of the partitions, flow/LEVEL/$(FLOORPLAN).tcl. The
+# densest trial (floorplan_dense) also reads its own procs, and is best built
+# in a folder of its own, for example BUILD=build/dense.
+FLOORPLAN ?= floorplan
+FLOORPLAN_INPUTS = $(if $(filter floorplan,$(FLOORPLAN)),,flow/lib/floorplan_dense.tcl)
+
 KIT := $(BUILD)/kit
 TOOLS := yosys=$(shell $(YOSYS) -V 2>/dev/null) openroad=$(shell $(OPENROAD) -version 2>/dev/null)
 RUN := flow/lib/run_stage.sh
@@ -70,7 +76,7 @@ $(BUILD)/$(1)/stamps/$(2): $(BUILD)/$(1)/$(4) FORCE
 
 $(BUILD)/$(1)/$(5): $(BUILD)/$(1)/stamps/$(2)
 	@LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) KIT_LIB=$(KIT)/lib THREADS=$(THREADS) SDC="$$($(1)_SDC)" \
-	  STAGE_INPUT=$(BUILD)/$(1)/$(4) STAGE_OUTPUT=$(BUILD)/$(1)/$(5) \
+	  STAGE_INPUT=$(BUILD)/$(1)/$(4) STAGE_OUTPUT=$(BUILD)/$(1)/$(5) FLOORPLAN=$(FLOORPLAN) \
 	  $(RUN) $(1) $(2) $(BUILD)/$(1)/logs/$(2).log $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/lib/$(3).tcl
 endef
 
@@ -80,7 +86,7 @@ endef
 define block_rules
 $(1)_SDC ?= constraints/$(1)_func.sdc
 
-$(call stage_rules,$(1),floorplan,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl flow/$(1)/floorplan.tcl)
+$(call stage_rules,$(1),floorplan,floorplan,1_synth.v,2_floorplan.odb,flow/lib/scan.tcl flow/$(1)/$(FLOORPLAN).tcl $(FLOORPLAN_INPUTS))
 $(call stage_rules,$(1),pdn,pdn,2_floorplan.odb,3_pdn.odb,)
 $(call stage_rules,$(1),gpl,global_place,3_pdn.odb,4_1_gpl.odb,flow/lib/checks.tcl)
 $(call stage_rules,$(1),place,place,4_1_gpl.odb,4_place.odb,flow/lib/image.tcl)

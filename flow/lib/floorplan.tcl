@@ -401,8 +401,13 @@ read_constraints
 # swap in scan flops before the core is sized, since they are larger
 replace_scan_flops scan_en $scan_keep_patterns
 
-# outline, macros, pins and keep-outs
-source flow/$level/floorplan.tcl
+# outline, macros, pins and keep-outs, from the level's floorplan or the one
+# that FLOORPLAN names
+set floorplan_name floorplan
+if {[info exists ::env(FLOORPLAN)]} {
+  set floorplan_name $::env(FLOORPLAN)
+}
+source flow/$level/$floorplan_name.tcl
 
 # insert taps in every row, short rows beside the macros included
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
