@@ -263,3 +263,65 @@ existed.
        no pin over 320 ps.
      - The tile's sign-off electrical check
 
+
+Review of the closing runs
+--------------------------
+
+The faults below were found in the runs that closed the design, by a query
+on the flat timing and by the sign-off. The closing build ``closure_clean``
+(``runs/closure.rst``) covers each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The top's flow read the partitions' timing views after its
+       constraints, so its timing graph had no arc through a partition and
+       its repair never saw a hop. The flat timing found tile 2's
+       ``in_data[42]`` 49.7 ps past its 550 ps budget at SS, at the end of
+       a hop from tile 1 whose last repeater drove 57 fF across the leaf at
+       645 ps of slew.
+     - Serious
+     - Every top stage reads the views ahead of its constraints. The top's
+       copies of the views carry each input's budget window as its setup
+       and hold arcs and its 50 ps transition budget as ``max_transition``.
+       Hops that would cross a block are led through fixed buffers in the
+       free column beside it, and the top's flow reports every hop against
+       its window as the flat timing measures it.
+     - ``scripts/flat_timing.tcl`` at SS and FF in both modes, and the
+       top's ``report: final hop budget`` lines
+   * - 24
+     - The tile's scan chain ended on a register far from ``scan_out``, and
+       repair buffered that register's output together with its functional
+       loads, so ``scan_out`` missed its output budget by 5.1 ps at SS.
+     - Serious
+     - The chain ends on the scan flop nearest ``scan_out``, through a
+       buffer of its own on a net that repair leaves alone.
+     - The tile's sign-off timing check at SS
+   * - 25
+     - With the slow and fast corners loaded together, ``at_mean_arrival``
+       picked a register 16 ps later than the one that sign-off picks at
+       SS, so every port budget read 16 ps easier in the flow than at
+       sign-off.
+     - Serious
+     - The flow's two-corner sessions take the register that sign-off picks
+       at the slow corner, and read the constraints again once the wires
+       have delay.
+     - The partitions' sign-off timing checks, against the flow's
+       ``report: final`` lines
+   * - 26
+     - The partitions were signed off with a ``BUFx4`` driving every input,
+       which gives 7 to 17 ps of slew. No top buffer reaches that through a
+       wire (RSZ-0090 at the fast corner), so the top could not hold its
+       hops to the slew that the partitions were timed with.
+     - Serious
+     - The partitions' inputs carry a transition budget of 50 ps (10 ps for
+       hold) in place of the driving cell, and the top holds every input
+       pin to 50 ps.
+     - The partitions' sign-off runs, and the top's repair reports
