@@ -112,6 +112,23 @@ foreach pin [slew_violators] {
 # whose wires are kept below.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10 \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+
+# Swap each scan flop that launches an output short of its budget to its
+# SLVT twin, which has the same footprint and pins, so its wires stay. Repair
+# may not touch a scan flop, and on the leaf a register clocked 17 ps after
+# the mean missed an output budget by 1.9 ps through an SLVT inverter and
+# buffer.
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $setup_margin] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(SDFH\w+_ASAP7_75t)_[RL]$} $master -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_SL]
+    dict set before [$inst getName] [list ${stem}_SL [$inst getLocation]]
+    puts [format "eco: %s to %s_SL for %s at %.1f ps" [$inst getName] $stem \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 30
 
 # Let only new and resized cells move in legalization
