@@ -131,8 +131,8 @@ puts "floorplan: hop ring root, [join $ring {, }]"
 # The spine holds the leaf in its south-east half with the result macros in a
 # row above it, one spine channel apart, and the root pair in its west half.
 # The east stack is the taller one, so it sets the spine:
-#   spine  = max(leaf height + spine channel + result macro height,
-#                root macro height + 2 x spine channel)
+#   spine  = max(leaf band - spine channel + leaf height + spine channel
+#                + result macro height, root macro height + 2 x spine channel)
 # A tile and leaf of about 160 x 100 um and the 84 um result macros give a
 # spine of about 190 um and a die of about 331 x 403 um.
 set root_macros [instances_of fakeram7_2048x39]
@@ -146,7 +146,13 @@ lassign [size_of [lindex $root_macros 0]] root_width root_height
 lassign [size_of [lindex $result_macros 0]] result_width result_height
 
 set spine_gap [snap $spine_channel $row_height]
-set spine [expr {max($leaf_height + $spine_gap + $result_height, $root_height + 2 * $spine_gap)}]
+
+# The band below the leaf holds the buffers of the leaf's and tile 2's hop
+# pins, which face each other across it, so it is wider than a spine
+# channel. At 6 um their input buffers were legalized into the column beside
+# it, and 23 partition inputs ended over their 50 ps slew budget.
+set band_extra [expr {[snap $leaf_band $row_height] - $spine_gap}]
+set spine [expr {max($band_extra + $leaf_height + $spine_gap + $result_height, $root_height + 2 * $spine_gap)}]
 set spine [expr {ceil($spine / $row_height - 1e-6) * $row_height}]
 set spine_bottom [expr {$core_margin + $tile_height + $spine_gap}]
 set spine_top [expr {$spine_bottom + $spine}]
@@ -165,7 +171,7 @@ source $platform/openRoad/make_tracks.tcl
 set west_x [track_x $tile0 R0 $core_margin]
 set east_x [track_x $tile1 MY [expr {$west_x + $tile_width + $row_channel}]]
 set row_gap [expr {$east_x - $west_x - $tile_width}]
-foreach gap [list $row_gap $spine_gap] {
+foreach gap [list $row_gap $spine_gap [expr {$spine_gap + $band_extra}]] {
   if {$gap > $channel_limit} {
     utl::error FLW 112 "channel of $gap um exceeds $channel_limit um"
   }
@@ -191,7 +197,7 @@ place_macro -macro_name $tile3 -location [list $west_x $core_margin] -orientatio
 # Leaf. It stands on the spine's south edge above tile 2, which leaves the
 # centre column free for the hop from tile 1 to tile 2. A leaf wider than a
 # tile stands flush with the core's east edge instead and covers part of the
-# column, so that hop then crosses it on M6 and M7. Its orientation is the
+# column, and the placement leads that hop round it. Its orientation is the
 # one that brings its in_* pins to its south-west corner, next to the out_*
 # pins of tile 3.
 set pin_x 0.0
@@ -212,7 +218,7 @@ set leaf_x [track_x $leaf $leaf_orientation $east_x]
 if {$leaf_x + $leaf_width > $core_east} {
   set leaf_x [track_x $leaf $leaf_orientation [expr {$core_east - $leaf_width - 0.048}]]
 }
-place_macro -macro_name $leaf -location [list $leaf_x $spine_bottom] -orientation $leaf_orientation -exact
+place_macro -macro_name $leaf -location [list $leaf_x [expr {$spine_bottom + $band_extra}]] -orientation $leaf_orientation -exact
 
 # Result macros. Two mirrored pairs in one row against the spine's north
 # edge, from the east column's west edge eastwards, each pair's pin edges

@@ -11,6 +11,7 @@ set macro_halo_y 1.0
 # channels and bands, in um
 set row_channel 10.0
 set spine_channel 6.0
+set leaf_band 10.26
 set channel_limit 12.0
 set ingress_band 10.0
 set core_margin 0.54
