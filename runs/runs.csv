@@ -60,3 +60,16 @@ signoff_closure_leaf,lpm_leaf,final,0.001,0.000,0.011,0,0,951.7,8506,11.3,6dd2e6
 signoff_closure_tile,lpm_tile,final,0.011,0.000,0.014,0,0,1448.2,12078,16.6,6dd2e67,ECO repairs slew and sizes to 20 ps with hold to 15 ps: extracted setup 11.0 ps and hold 11.2 ps; sign-off OPEN on the scan_out budget (-5.1 ps)
 signoff_closure_top,lpm_top,final,0.021,0.000,0.004,0,0,1509.9,19046,3.5,6dd2e67,split-cut grid; routed clean after 7 passes; ECO flavor trim: taps within 9.3 ps; no repair needed; sign-off passes every check but levels once its stale rows are gone
 top_views_first,lpm_top,final,0.024,0.000,0.004,0,0,1511.1,19060,3.5,86463ac-dirty,trial: load_top_stage reads the partitions' views before the constraints; routed clean; taps within 7.2 ps; flat check at SS: setup -60.2 ps and u_tile2 in_data[27] 89.5 ps past its budget; not kept
+tile_fp2_trial,lpm_tile,route,-0.026,-0.038,-0.001,0,,1406.3,11655,16.1,dcca8b9,current floorplan (186.1 x 109.1 um); global route trial on the clock tree database; 10 congestion iterations; after repair setup -0.021 and hold 0.003 with no overflow; placement and tree identical to the current build
+leaf_fp2_trial,lpm_leaf,route,-0.014,-0.139,0.001,0,,932.2,8306,11.1,dcca8b9,current floorplan (190.6 x 104.8 um); global route trial on the clock tree database; 10 congestion iterations; after repair setup -0.013 and hold 0.011 with no overflow
+tile_fp3_band19,lpm_tile,place,0.000,0.000,-0.027,3143,,1298.5,10536,19.2,925631d-dirty,dense row with channels at 55% and an 18.7 um band (174.8 x 104.8 um); 678 cells left over the memories by global placement; global route not converged after 70 iterations and stopped
+tile_fp3_use55,lpm_tile,route,-0.013,-0.013,-0.006,1848,,1404.2,11594,18.7,925631d-dirty,dense row with channels at 55% and a 23.0 um band (174.8 x 109.1 um); 967 at the placement estimate; overflow at the channel mouths; stopped before repair
+tile_fp3_use50,lpm_tile,route,-0.046,-0.135,-0.008,269,,1401.8,11606,17.6,925631d-dirty,dense row with channels at 50% (178.8 x 109.1 um); 226 at the placement estimate; overflow at the mouths of channels 1 to 3; stopped before repair
+tile_fp3_use45,lpm_tile,gpl,,,,,,,,,925631d-dirty,dense row with channels at 45% (183.7 x 109.1 um); global placement diverged (GPL-0307)
+tile_fp3_dense,lpm_tile,route,-0.002,-0.007,-0.042,0,,1401.0,11588,17.0,925631d,dense row with channels at 47% (181.6 x 109.1 um); 25 at the placement estimate; 17 congestion iterations; after repair setup 0.013 and hold 0.014 with no overflow
+leaf_fp3_band14,lpm_leaf,place,0.000,0.000,-0.027,675,,852.8,7405,14.3,925631d-dirty,dense row with channels at 65% and a 14.3 um band (174.0 x 100.4 um); global route not converged after 90 iterations and stopped
+leaf_fp3_use55_band14,lpm_leaf,place,0.000,0.000,-0.027,94,,854.1,7444,12.8,925631d-dirty,dense row with channels at 55% and a 14.3 um band (181.1 x 100.4 um); a read bit routed over the memories to a far result register; global route not converged after 77 iterations and stopped
+leaf_fp3_use50,lpm_leaf,route,-0.021,-0.099,-0.005,0,,937.3,8327,11.8,925631d-dirty,dense row with channels at 50% and an 18.7 um band (185.8 x 104.8 um); after repair setup 0.000 and hold 0.015 with no overflow
+leaf_fp3_use55,lpm_leaf,route,-0.016,-0.032,0.002,0,,938.4,8336,12.6,925631d-dirty,dense row with channels at 55% (181.1 x 104.8 um); after repair setup 0.015 and hold 0.015 with no overflow
+leaf_fp3_dense,lpm_leaf,route,-0.005,-0.034,0.006,0,,935.3,8310,13.3,925631d,dense row with channels at 60% (177.2 x 104.8 um); 9 at the placement estimate and setup -0.012 at placement; 18 congestion iterations; after repair setup 0.010 and hold 0.009 with no overflow
+leaf_fp3_use65,lpm_leaf,place,-0.002,-0.002,-0.027,672,,855.1,7486,12.8,925631d-dirty,dense row with channels at 65% and an 18.7 um band (174.0 x 104.8 um); vertical overflow at the channel mouths; stopped at placement
