@@ -27,7 +27,7 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Setup and hold at SS and FF with OCV, extracted | met | leaf setup +0.4 ps, hold +11.5 ps; tile hold +3.8 ps, setup met on every path but the `scan_out` output budget, 5.1 ps short (not met); top with the partitions as views: setup +20.8 ps, hold +10.5 ps (estimates) | sign-off runs of `signoff_closure` (`runs/signoff_closure.rst`) |
 | Flat timing across the levels | met | func: setup +9.3 ps at SS, hold +11.5 ps at FF; shift: hold +10.1 ps at FF; two partition budgets missed at SS: tile 2's `in_data[42]` 599.7 ps after its mean clock against 550 ps, and each tile's `scan_out` 1.7 to 2.9 ps short (not met) | `scripts/flat_timing.tcl` on `signoff_closure` |
 | Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs |
-| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.3%; not met | `scripts/cell_mix.tcl` on `signoff_closure` |
+| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.3%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `scripts/cell_mix.tcl` on `signoff_closure`; `runs/floorplan_attempts.rst` |
 | Top channel width | at most 12 µm | widest 10.03 µm | `scripts/cell_mix.tcl` on `signoff_closure` |
 | Tap arrivals | within 20 ps at SS | 9.3 ps routed and extracted | `scripts/clock_report.tcl` on `signoff_closure` |
 | Clock skew, all flops | 100 ps | 98.6 ps at SS, 92.6 ps at FF | `scripts/clock_report.tcl` on `signoff_closure` |
