@@ -377,8 +377,17 @@ default build runs again::
     make BUILD=build/dense FLOORPLAN=floorplan_dense THREADS=2 tile-route-trial leaf-route-trial
 
 Each trial writes ``reports/trial_global.figures`` and
-``reports/trial_repaired.figures`` with the overflow, and stops with
-FLW-0061 when either global route leaves overflow. The runs of the third
+``reports/trial_repaired.figures`` with the overflow. It stops with
+FLW-0061 when the first global route leaves overflow, before the repair,
+which on the 50% tile ran for over half an hour without finishing, and with
+FLW-0063 when the repaired placement leaves overflow. On the 50% tile
+(``tile_fp3_use50``) it stopped as it should::
+
+    report: trial overflow 269
+    [ERROR FLW-0061] global route left 269 overflow
+    == lpm_tile route_trial: FAILED after 585 s
+
+FLW-0063 has not been seen to fail. The runs of the third
 attempt with other track uses and bands were made from the same scripts
 with ``channel_track_use`` and ``band_min`` changed. Rebuilt from the
 committed scripts, ``tile_fp3_dense`` and ``leaf_fp3_dense`` gave the same

@@ -64,7 +64,7 @@ tile_fp2_trial,lpm_tile,route,-0.026,-0.038,-0.001,0,,1406.3,11655,16.1,dcca8b9,
 leaf_fp2_trial,lpm_leaf,route,-0.014,-0.139,0.001,0,,932.2,8306,11.1,dcca8b9,current floorplan (190.6 x 104.8 um); global route trial on the clock tree database; 10 congestion iterations; after repair setup -0.013 and hold 0.011 with no overflow
 tile_fp3_band19,lpm_tile,place,0.000,0.000,-0.027,3143,,1298.5,10536,19.2,925631d-dirty,dense row with channels at 55% and an 18.7 um band (174.8 x 104.8 um); 678 cells left over the memories by global placement; global route not converged after 70 iterations and stopped
 tile_fp3_use55,lpm_tile,route,-0.013,-0.013,-0.006,1848,,1404.2,11594,18.7,925631d-dirty,dense row with channels at 55% and a 23.0 um band (174.8 x 109.1 um); 967 at the placement estimate; overflow at the channel mouths; stopped before repair
-tile_fp3_use50,lpm_tile,route,-0.046,-0.135,-0.008,269,,1401.8,11606,17.6,925631d-dirty,dense row with channels at 50% (178.8 x 109.1 um); 226 at the placement estimate; overflow at the mouths of channels 1 to 3; stopped before repair
+tile_fp3_use50,lpm_tile,route,-0.046,-0.135,-0.008,269,,1401.8,11606,17.6,925631d-dirty,dense row with channels at 50% (178.8 x 109.1 um); 226 at the placement estimate; overflow at the mouths of channels 1 to 3; the trial stops there with FLW-0061
 tile_fp3_use45,lpm_tile,gpl,,,,,,,,,925631d-dirty,dense row with channels at 45% (183.7 x 109.1 um); global placement diverged (GPL-0307)
 tile_fp3_dense,lpm_tile,route,-0.002,-0.007,-0.042,0,,1401.0,11588,17.0,925631d,dense row with channels at 47% (181.6 x 109.1 um); 25 at the placement estimate; 17 congestion iterations; after repair setup 0.013 and hold 0.014 with no overflow
 leaf_fp3_band14,lpm_leaf,place,0.000,0.000,-0.027,675,,852.8,7405,14.3,925631d-dirty,dense row with channels at 65% and a 14.3 um band (174.0 x 100.4 um); global route not converged after 90 iterations and stopped

@@ -22,6 +22,15 @@ if {![regexp -line {^Total\s+.*\s(\d+)\s*$} $route_log -> overflow]} {
 puts "report: trial overflow $overflow"
 estimate_parasitics -global_routing
 report_figures trial_global
+set out [open $report_dir/trial_global.figures a]
+puts $out "overflow $overflow"
+close $out
+
+# Stop on overflow, since repair on a congested placement runs for half an
+# hour and its figures mean little
+if {$overflow > 0} {
+  utl::error FLW 61 "global route left $overflow overflow"
+}
 
 # repair as the routing stage does
 repair_design -slew_margin 20 -cap_margin 20
@@ -48,14 +57,11 @@ if {![regexp -line {^Total\s+.*\s(\d+)\s*$} $repair_log -> repaired_overflow]} {
 }
 puts "report: trial overflow after repair $repaired_overflow"
 
-# keep both overflow figures with the others
-foreach {stage value} [list trial_global $overflow trial_repaired $repaired_overflow] {
-  set out [open $report_dir/$stage.figures a]
-  puts $out "overflow $value"
-  close $out
-}
+set out [open $report_dir/trial_repaired.figures a]
+puts $out "overflow $repaired_overflow"
+close $out
 save_stage
 
-if {$overflow > 0 || $repaired_overflow > 0} {
-  utl::error FLW 61 "global route left overflow: $overflow, then $repaired_overflow after repair"
+if {$repaired_overflow > 0} {
+  utl::error FLW 63 "global route left $repaired_overflow overflow after repair"
 }
