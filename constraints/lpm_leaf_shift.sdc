@@ -21,16 +21,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
-# Leave the clock's driver out when the flow writes the timing views, because write_timing_model would add the
-# driver's delay to every arc and the top would then read hold from this block as better than it is.
+# Leave the drivers out when the flow writes the timing views, because write_timing_model would add the driver's
+# delay to every arc and the top would then read hold from this block as better than it is.
 if {![info exists ::env(LPM_TIMING_VIEWS)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk in_* rst_n scan_en test_mode scan_in}]
 }
-
-# The top's repeaters deliver the inputs at up to 50 ps of slew, which the top holds as each pin's max_transition.
-# Hold is timed with a sharp edge.
-set_input_transition -max 50 [get_ports {in_* rst_n scan_en test_mode scan_in}]
-set_input_transition -min 10 [get_ports {in_* rst_n scan_en test_mode scan_in}]
 set_load 10 [get_ports {out_* scan_out}]
 
 # Count the budgets from the register nearest the mean clock arrival. A flow

@@ -3,8 +3,8 @@
 # Write, next to a partition's timing view, the figures that the top needs to
 # hold the partition's input budgets: its registers' mean clock latency from
 # the clk pin, early and late as the flat timing check counts them (memories
-# and clock gates left out), and the largest slew at each input that the
-# constraints allow. The session has one corner loaded.
+# and clock gates left out), and the inputs that carry a budget. The session
+# has one corner loaded.
 proc write_view_budget {file} {
   sta::worst_slack -max
   sta::worst_slack -min
@@ -32,8 +32,7 @@ proc write_view_budget {file} {
   puts $out [format "latency_late %.3f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
 
   foreach port [get_ports -quiet {in_* rst_n scan_in}] {
-    set slew [expr {max([get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
-    puts $out [format "slew %s %.3f" [get_full_name $port] $slew]
+    puts $out "input [get_full_name $port]"
   }
   close $out
   puts "views: budget figures in $file from [llength $late] registers"

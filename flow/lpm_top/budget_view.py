@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Budget arcs in the top's copy of a partition timing view"""
 
-# Usage: budget_view.py LIBERTY BUDGET SDC WINDOWS
+# Usage: budget_view.py LIBERTY BUDGET SDC WINDOWS TRANSITION
 #
 # The views' own setup and hold arcs give what the partition's logic needs,
 # which is far looser than its input budget, so the top's repair never saw a
@@ -9,7 +9,8 @@
 # that place the budget window on the clk pin:
 #   setup = period - setup uncertainty - max budget - late mean latency
 #   hold  = early mean latency + min budget - hold uncertainty
-# and a max_transition equal to its slew when the partition was signed off.
+# and a max_transition of TRANSITION ps, the top's slew budget at a
+# partition input.
 # WINDOWS receives the latencies and each input's window, for the top's
 # hop report.
 
@@ -24,21 +25,22 @@ def fail(message):
 
 
 liberty_file, budget_file, sdc_file, windows_file = sys.argv[1:5]
+transition = float(sys.argv[5])
 
 # read the budget figures
 latency = {}
-slews = {}
+limits = {}
 with open(budget_file) as handle:
     for line in handle:
         words = line.split()
         if len(words) == 2 and words[0] in ("latency_early", "latency_late"):
             latency[words[0]] = float(words[1])
-        elif len(words) == 3 and words[0] == "slew":
-            slews[words[1]] = float(words[2])
+        elif len(words) == 2 and words[0] == "input":
+            limits[words[1]] = transition
         elif words:
             fail("unparsed line in %s: %s" % (budget_file, line.strip()))
-if len(latency) != 2 or not slews:
-    fail("%s lacks the latencies or the input slews" % budget_file)
+if len(latency) != 2 or not limits:
+    fail("%s lacks the latencies or the inputs" % budget_file)
 
 # read the period, uncertainties and input budgets from the partition's SDC
 variables = {}
@@ -105,7 +107,7 @@ windows = []
 while index < len(lines):
     line = lines[index]
     match = re.match(r'(\s*)pin\("([^"]+)"\) \{$', line)
-    if not match or match.group(2) not in slews:
+    if not match or match.group(2) not in limits:
         output.append(line)
         index += 1
         continue
@@ -119,7 +121,7 @@ while index < len(lines):
         if depth == 0:
             break
     if not any(re.match(r"\s*direction : input;", item) for item in block):
-        fail("%s: pin %s has a slew figure but is no input" % (liberty_file, name))
+        fail("%s: pin %s has a budget but is no input" % (liberty_file, name))
     maximum = budget(name, "max")
     minimum = budget(name, "min")
     if maximum is None or minimum is None:
@@ -144,7 +146,7 @@ while index < len(lines):
             continue
         kept.append(item)
         if re.match(r"\s*direction : input;", item):
-            kept.append("%s  max_transition : %.3f;\n" % (indent, slews[name]))
+            kept.append("%s  max_transition : %.3f;\n" % (indent, limits[name]))
         position += 1
 
     setup = period - setup_uncertainty - maximum - latency["latency_late"]
@@ -157,7 +159,7 @@ while index < len(lines):
     rewritten += 1
     windows.append("window %s %.3f %.3f\n" % (name, minimum, maximum))
 
-missing = sorted(set(slews) - set(re.findall(r'pin\("([^"]+)"\)', "".join(lines))))
+missing = sorted(set(limits) - set(re.findall(r'pin\("([^"]+)"\)', "".join(lines))))
 if missing:
     fail("%s has no pin %s" % (liberty_file, ", ".join(missing[:5])))
 with open(liberty_file, "w") as handle:
