@@ -144,13 +144,10 @@ Drivers and loads
      - 4 fF
      - the neighbour's input buffer and about 20 um of wire at 0.17 fF/um
    * - ``lpm_tile``, ``lpm_leaf``
-     - ``clk``
+     - every input, ``clk`` too
      - ``BUFx4_ASAP7_75t_R``
-     - the last buffer of the top's clock branch
-   * - ``lpm_tile``, ``lpm_leaf``
-     - every other input
-     - 50 ps transition for setup, 10 ps for hold
-     - the top's repeaters, which the top holds to 50 ps at each pin
+     - the top's repeater, the last buffer of the top's clock branch, or the
+       sending partition's output buffer
    * - ``lpm_tile``, ``lpm_leaf``
      - every output
      - 10 fF
@@ -162,17 +159,19 @@ own, so the top's flow writes the 10 fF load into each output of its copies
 of the views as ``max_capacitance`` (``flow/lpm_top/partition_view.sh``), and
 repair then buffers every longer net next to the pin.
 
-A driving cell on the partitions' inputs gave 7 to 17 ps of slew, which no
-top buffer can reach through a wire (RSZ-0090 at the fast corner), so the
-inputs carry a transition budget instead. The top's copies of the views give
-every input a ``max_transition`` of 50 ps, and its repair holds each pin to
-it.
+The ``BUFx4`` gives the partitions' inputs 7 to 17 ps of slew, which no top
+buffer reaches through a wire (RSZ-0090 at the fast corner). The top's
+copies of the views therefore give every partition input a
+``max_transition`` of 50 ps, and its repair holds each pin to that. The
+sign-off requires a driving cell on every input, so the partitions keep the
+``BUFx4``, and the flat timing times their logic with the slews that the top
+delivers.
 
 When the flow writes the partitions' timing views, it must set the
 environment variable ``LPM_TIMING_VIEWS``. The partition SDCs then leave out
-the clock's ``set_driving_cell``, because ``write_timing_model`` would
-otherwise add the driver's delay to every arc and the top would read the
-partitions' hold as better than it is.
+``set_driving_cell``, because ``write_timing_model`` would otherwise add the
+driver's delay to every arc and the top would read the partitions' hold as
+better than it is.
 
 Slew and capacitance limits are Liberty's: 320 ps on the standard cells and
 227 ps at the SRAM pins. The constraints add no slew or fanout limit of their

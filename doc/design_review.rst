@@ -316,12 +316,14 @@ on the flat timing and by the sign-off. The closing build ``closure_clean``
      - The partitions' sign-off timing checks, against the flow's
        ``report: final`` lines
    * - 26
-     - The partitions were signed off with a ``BUFx4`` driving every input,
+     - The partitions are signed off with a ``BUFx4`` driving every input,
        which gives 7 to 17 ps of slew. No top buffer reaches that through a
-       wire (RSZ-0090 at the fast corner), so the top could not hold its
-       hops to the slew that the partitions were timed with.
-     - Serious
-     - The partitions' inputs carry a transition budget of 50 ps (10 ps for
-       hold) in place of the driving cell, and the top holds every input
-       pin to 50 ps.
-     - The partitions' sign-off runs, and the top's repair reports
+       wire (RSZ-0090 at the fast corner), so the top cannot deliver the
+       slew that the partitions were timed with. A transition budget in
+       place of the driving cell failed the sign-off's ``sdc`` check, which
+       requires a driving cell on every input.
+     - Not settled
+     - The top holds every partition input to 50 ps, and the flat timing
+       times the partitions' logic with the slews delivered. The partitions'
+       own sign-off still assumes the ``BUFx4``.
+     - ``scripts/flat_timing.tcl``, and the top's ECO slew report
