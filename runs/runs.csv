@@ -73,3 +73,4 @@ leaf_fp3_use50,lpm_leaf,route,-0.021,-0.099,-0.005,0,,937.3,8327,11.8,925631d-di
 leaf_fp3_use55,lpm_leaf,route,-0.016,-0.032,0.002,0,,938.4,8336,12.6,925631d-dirty,dense row with channels at 55% (181.1 x 104.8 um); after repair setup 0.015 and hold 0.015 with no overflow
 leaf_fp3_dense,lpm_leaf,route,-0.005,-0.034,0.006,0,,935.3,8310,13.3,925631d,dense row with channels at 60% (177.2 x 104.8 um); 9 at the placement estimate and setup -0.012 at placement; 18 congestion iterations; after repair setup 0.010 and hold 0.009 with no overflow
 leaf_fp3_use65,lpm_leaf,place,-0.002,-0.002,-0.027,672,,855.1,7486,12.8,925631d-dirty,dense row with channels at 65% and an 18.7 um band (174.0 x 104.8 um); vertical overflow at the channel mouths; stopped at placement
+top_hops_trial,lpm_top,final,0.000,0.000,0.011,0,0,1646.0,19807,3.8,2aa5661-dirty,partitions of signoff_closure; views read first with budget windows and 50 ps input limits; 116 hops led round the leaf; ECO routed again after DRT-1231; flow setup +9.6 ps and hold +10.8 ps; flat setup +20.7 ps at SS and hold +11.5 ps at FF; worst input budget +30.6 ps flat and +28.8 ps in the top report; 23 partition inputs over 50 ps after the ECO; band 6 um
