@@ -253,7 +253,8 @@ puts "image: $picture"
 # is saved above.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-tee -variable route_log [list global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt]
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 5 -verbose \
+  -congestion_report_file $report_dir/place_congestion.rpt]
 if {[regexp -line {^Total\s+.*\s(\d+)\s*$} $route_log -> overflow]} {
   puts "report: place overflow $overflow"
   set out [open $report_dir/place.figures a]

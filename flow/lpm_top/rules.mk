@@ -1,7 +1,8 @@
 # Top level rules
 
-# Four threads, so that runs repeat exactly and leave cores to the partitions
-TOP_THREADS := 4
+# Eight threads, pinned so that runs repeat exactly. The top starts only once
+# both partitions are final.
+TOP_THREADS := 8
 TOP := $(BUILD)/lpm_top
 lpm_top_SDC ?= constraints/lpm_top_func.sdc
 
