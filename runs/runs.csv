@@ -74,3 +74,7 @@ leaf_fp3_use55,lpm_leaf,route,-0.016,-0.032,0.002,0,,938.4,8336,12.6,925631d-dir
 leaf_fp3_dense,lpm_leaf,route,-0.005,-0.034,0.006,0,,935.3,8310,13.3,925631d,dense row with channels at 60% (177.2 x 104.8 um); 9 at the placement estimate and setup -0.012 at placement; 18 congestion iterations; after repair setup 0.010 and hold 0.009 with no overflow
 leaf_fp3_use65,lpm_leaf,place,-0.002,-0.002,-0.027,672,,855.1,7486,12.8,925631d-dirty,dense row with channels at 65% and an 18.7 um band (174.0 x 104.8 um); vertical overflow at the channel mouths; stopped at placement
 top_hops_trial,lpm_top,final,0.000,0.000,0.011,0,0,1646.0,19807,3.8,2aa5661-dirty,partitions of signoff_closure; views read first with budget windows and 50 ps input limits; 116 hops led round the leaf; ECO routed again after DRT-1231; flow setup +9.6 ps and hold +10.8 ps; flat setup +20.7 ps at SS and hold +11.5 ps at FF; worst input budget +30.6 ps flat and +28.8 ps in the top report; 23 partition inputs over 50 ps after the ECO; band 6 um
+closure_first_leaf,lpm_leaf,final,0.000,0.000,0.011,0,0,,,,f86284a,partition inputs on a 50 ps transition budget in place of the BUFx4; sign-off setup +2.6 ps and hold +11.2 ps but FAIL on sdc (117 inputs without a driving cell) and goals; build stopped
+closure_first_tile,lpm_tile,final,-0.070,-0.137,0.011,0,4,,,,f86284a,same transition budget; the ECO took 389 hold buffers and its routing shorted u_mem_b0_c2.read_data[99] to VDD; sign-off FAIL on lvs, electrical (27 pins up to 1.16 ns) and sdc; build stopped
+closure_clean_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,c1460fe,chain ends at scan_out; budgets from sign-off's register; ECO routed again after DRT-1231 and left 72 router markers; sign-off setup +23.4 ps and hold +15.0 ps; SIGNOFF OPEN on goals
+closure_clean_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,c1460fe,ECO swapped out_leaf_result[15] to SLVT (-0.8 ps to +1.1 ps); sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals

@@ -6,18 +6,18 @@ lpm_leaf,bench_quiet_end_ns,6008
 lpm_leaf,bench_quiet_start_ns,5008
 lpm_leaf,bench_steady_end_ns,6860
 lpm_leaf,bench_steady_start_ns,3897
-lpm_leaf,cell_area_um2,867
+lpm_leaf,cell_area_um2,880.632
 lpm_leaf,core_area_um2,19651.5
 lpm_leaf,die_area_um2,19969.4
 lpm_leaf,excepted_endpoints,0
 lpm_leaf,exceptions,2
-lpm_leaf,hold_slack_ns,0.011474
+lpm_leaf,hold_slack_ns,0.010606
 lpm_leaf,period_ns,1
-lpm_leaf,power_mw,38.9854
-lpm_leaf,setup_slack_ns,0.000398
+lpm_leaf,power_mw,39.0135
+lpm_leaf,setup_slack_ns,0.0012
 lpm_leaf,synth_cells,3646
 lpm_leaf,timed_endpoints,7247
-lpm_leaf,wire_length_um,149799
+lpm_leaf,wire_length_um,150740
 lpm_tile,bench_cycles,6957
 lpm_tile,bench_latency_cycles,36
 lpm_tile,bench_lookups_per_cycle,1
@@ -25,18 +25,18 @@ lpm_tile,bench_quiet_end_ns,6008
 lpm_tile,bench_quiet_start_ns,5008
 lpm_tile,bench_steady_end_ns,6860
 lpm_tile,bench_steady_start_ns,3897
-lpm_tile,cell_area_um2,1360.94
+lpm_tile,cell_area_um2,1365.31
 lpm_tile,core_area_um2,19980.4
 lpm_tile,die_area_um2,20298
 lpm_tile,excepted_endpoints,0
 lpm_tile,exceptions,2
-lpm_tile,hold_slack_ns,0.00377
+lpm_tile,hold_slack_ns,0.014993
 lpm_tile,period_ns,1
-lpm_tile,power_mw,39.6285
-lpm_tile,setup_slack_ns,-0.005079
+lpm_tile,power_mw,39.6628
+lpm_tile,setup_slack_ns,0.023431
 lpm_tile,synth_cells,6969
 lpm_tile,timed_endpoints,8960
-lpm_tile,wire_length_um,155911
+lpm_tile,wire_length_um,157219
 lpm_top,bench_cycles,6957
 lpm_top,bench_latency_cycles,36
 lpm_top,bench_lookups_per_cycle,1
