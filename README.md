@@ -8,39 +8,41 @@ The picture shows the routed top of `signoff_closure` with both partitions as bl
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). Every level has a routed database and a GDS.
+The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). Every level has a routed database and a GDS.
 
-In the latest run (`signoff_closure`, `runs/signoff_closure.rst`) the leaf reads SIGNOFF PASS. The tile is OPEN on one output budget: `scan_out` is 5.1 ps short at SS, and every other check of the tile passes. The top passes every check, DRC, LVS, clocks and electrical included, except `levels`, which stays open with the tile's verdict. `make -j3 signoff` has also run in one piece from a clean checkout, on the flow of commit `592ae6c` (`runs/signoff_clean.rst`).
+The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). @TOP_STATUS@
 
-A query at the end of that run found a weakness in the top's flow. It reads the partitions' timing views only after its constraints, so its timing graph has no arc through a partition, and the top's repair has never seen a path into or out of a partition. The flat timing check does time those paths: it finds setup met by 9.3 ps, but tile 2's `in_data[42]` arrives 49.7 ps after its budget, at the end of a long hop over the leaf. A trial top with the views read first (`top_views_first`) was worse in the flat check (setup -60.2 ps, tile 2's `in_data[27]` 89.5 ps late), because the views' input arcs are single values that ignore the input's slew, which reached 645 ps on that hop. The committed flow keeps the order of the recorded run, and the top still has to be held to the partitions' input budgets and slew by other means.
+The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
 
 Every open item stands in `signoff/pending` with its figure and cause, and each figure below names the run that made it.
 
 ## Targets and results
 
-Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views.
+Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views. The closing build `closure_clean` has signed-off partitions, and its top had not finished routing when this table was written, so the top's figures come from the earlier runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in every sign-off run |
-| Latency | at most 40 cycles | 36 | bench `+test=workload` in every sign-off run |
-| Setup and hold at SS and FF with OCV, extracted | met | leaf setup +0.4 ps, hold +11.5 ps; tile hold +3.8 ps, setup met on every path but the `scan_out` output budget, 5.1 ps short (not met); top with the partitions as views: setup +20.8 ps, hold +10.5 ps (estimates) | sign-off runs of `signoff_closure` (`runs/signoff_closure.rst`) |
-| Flat timing across the levels | met | func: setup +9.3 ps at SS, hold +11.5 ps at FF; shift: hold +10.1 ps at FF; two partition budgets missed at SS: tile 2's `in_data[42]` 599.7 ps after its mean clock against 550 ps, and each tile's `scan_out` 1.7 to 2.9 ps short (not met) | `scripts/flat_timing.tcl` on `signoff_closure` |
-| Cells | tile 44,000, leaf 38,000, top 24,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs |
-| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.3%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `scripts/cell_mix.tcl` on `signoff_closure`; `runs/floorplan_attempts.rst` |
-| Top channel width | at most 12 µm | widest 10.03 µm | `scripts/cell_mix.tcl` on `signoff_closure` |
+| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
+| Latency | at most 40 cycles | 36 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
+| Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: +20.8 ps and +10.5 ps at sign-off in `signoff_closure`, +9.6 ps and +10.8 ps in the flow of `top_hops_trial` (estimates) | sign-off runs of `closure_clean` (`runs/closure.rst`); the top's from earlier runs, since its closing build has not finished |
+| Flat timing across the levels | met | `top_hops_trial` with the partitions of `signoff_closure`: setup +20.7 ps at SS, hold +11.5 ps at FF, every hop input within its budget (worst +30.6 ps, where the top's own report reads +28.8 ps); that trial's old tiles miss `scan_out` by 1.5 to 2.2 ps, which the new tiles close (+23.4 ps worst setup at their own sign-off). Not run on the closing build | `scripts/flat_timing.tcl` on `top_hops_trial` (`runs/closure.rst`) |
+| Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs of `closure_clean` and `signoff_closure` |
+| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `closure_clean` finish reports; `runs/floorplan_attempts.rst` |
+| Die area | tile 13,750 µm², leaf 12,844 µm², top 117,800 µm² (goals) | 20,298, 19,969 and 164,985 µm²; not met | sign-off runs of `closure_clean`; the top's from its floorplan |
+| Top channel width | at most 12 µm | widest 10.26 µm, the band below the leaf | `flow/lpm_top/floorplan.tcl` check at floorplan |
 | Tap arrivals | within 20 ps at SS | 9.3 ps routed and extracted | `scripts/clock_report.tcl` on `signoff_closure` |
 | Clock skew, all flops | 100 ps | 98.6 ps at SS, 92.6 ps at FF | `scripts/clock_report.tcl` on `signoff_closure` |
 | Insertion delay | at most 590 ps | 474.6 ps | `scripts/clock_report.tcl` on `signoff_closure` |
-| Port registers against the mean arrival | within 30 ps | met in the clock check of every level's sign-off; the top's flow report reads at most +12.0 ps at SS and +19.4 ps at FF | sign-off runs of `signoff_closure` |
+| Port registers against the mean arrival | within 30 ps | met in the clock check of every level's sign-off | sign-off runs of `closure_clean` (partitions) and `signoff_closure` (top) |
 | Gate-enable setup margin | about 350 ps | 468.5 to 481.7 ps | `signoff_closure_top` |
 | Hold buffers | under 10% of cell area | tile 5.3%, leaf 6.6%, top 0.5% | `scripts/cell_mix.tcl` on `signoff_closure` |
 | SLVT cells | at most 32% | tile 0.2%, leaf 3.3%, top 0.7% | `scripts/cell_mix.tcl` on `signoff_closure` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.18%, leaf 0.19%; top passes | sign-off runs of `signoff_closure` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.18%, leaf 0.19%; top passes | sign-off runs of `closure_clean` and `signoff_closure` |
 | Scan shift | every chain | all six chains of the top shift through | `scripts/scan_shift.sh` on `signoff_closure` |
 | No unknown control or result output after reset (four-state) | none | RTL and final netlists pass; `scan_out` reads unknown after reset on the final netlists, since each chain ends on a datapath register without reset, and is not judged | `scripts/xcheck.sh` on `signoff_closure` |
 | Idle power | at most 15% of workload power | 7.6% (2.89 mW idle against 38.06 mW, standard cells at TT) | `scripts/idle_power.sh` on `signoff_closure` |
-| DRC and LVS | clean | every level passes both; the top's DRC runs on the sign-off's sample of 336 of its 1,677 windows | sign-off runs of `signoff_closure` |
+| DRC and LVS | clean | the tile and the leaf pass both in `closure_clean`, the tile's DRC on 44 of its 220 windows; the tile's ECO router left 72 markers that those runs do not report (listed below); the top passed both in `signoff_closure` | sign-off runs |
+| Hand-off views | every view links, its pins agree and its SDC gives sign-off's slack within 1 ps | 30 checks pass on the `signoff_closure` build, worst difference 0.05 ps | `make handoff-check` (`runs/handoff.rst`) |
 
 ## Tools
 
