@@ -117,6 +117,10 @@ and the fast corner read outputs changing 18.4 ps after the mean edge against
 branch inside the partition. The flat setup and hold checks, which remove
 common path pessimism, are the judge of the hops themselves.
 
+The script lists the drivers that have no parasitics and prints their count
+as an ``INFO`` line. On ``top_hops_trial`` they were 123, all of them request
+bits and memory read bits that drive no load.
+
 OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
 ``shift`` every register behind the partitions' gates was left untimed. The
 script holds the gates' SE at 0 in that mode instead, and ENA, which the timer
@@ -175,6 +179,10 @@ Each check must be seen to fail on a bad input. These were shown to fail:
    * - ``flat_timing.tcl``, ``clock_report.tcl``, ``idle_power.sh``
      - no final netlist or parasitics
      - ``FAIL``, naming each missing file
+   * - ``handoff_check.sh``
+     - a renamed and a moved LEF pin, a missing Liberty pin, a longer
+       output delay and a larger uncertainty (``make handoff-faults``)
+     - ``FAIL`` on each, as ``runs/handoff.rst`` shows
 
 What has run
 ------------
@@ -182,16 +190,24 @@ What has run
 Every script has run at the end of ``make signoff`` in a clean checkout, on
 the levels that it built (``signoff_clean`` in ``runs/runs.csv``), and again
 on the levels of ``signoff_closure``, each time with every level's sign-off
-layout and parasitics. ``runs/signoff_closure.rst`` gives the latest results.
+layout and parasitics. ``runs/signoff_closure.rst`` gives those results.
 The four-state run passes on the RTL and on the final netlists, and the scan
-shift passes through all six chains. The flat timing passes setup and hold
-in both modes at both corners, and at the slow corner misses two port
-budgets: tile 2's ``in_data[42]`` arrives 49.7 ps late, and each tile's
-``scan_out`` leaves 1.7 to 2.9 ps late. The clock report passes skew
+shift passes through all six chains. The clock report passes skew
 (98.6 ps), insertion delay (474.6 ps) and the tap spread (9.3 ps) at the
 slow corner. The cell mix passes hold buffers, SLVT and channel widths, and
 misses utilization. The idle window draws 2.89 mW of standard-cell power,
 7.6% of the workload's 38.06 mW.
+
+The flat timing was last run on ``top_hops_trial``, a top rebuilt with the
+budget windows and the hop buffers over the partitions of
+``signoff_closure`` (``runs/closure.rst``). It passes setup by 20.7 ps at SS
+and hold by 11.5 ps at FF in ``func``, and every hop input meets its budget,
+while the old tiles' ``scan_out`` leaves 1.5 to 2.2 ps late. The scripts
+have not run on the closing build ``closure_clean``, whose top had not
+finished.
+
+The hand-off checks (``scripts/handoff_check.sh``) have run on the
+``signoff_closure`` build, where all 30 pass (``runs/handoff.rst``).
 
 Surviving mutants
 -----------------
