@@ -219,10 +219,25 @@ iterations, read 10,191 of overflow, about 6,500 markers of it in the
 y 180 to 320 um), where the result memories' write data enters
 (``net10230: u_result_m1.u_ram/wd_in[67] ... u_result_m0.u_ram/wd_in[67]
 ... wire10230/Y (BUFx12f) @185.956,277.695``). The trial tops over the old
-partitions routed there with no overflow, and the cause of the difference
-has not been found. The top's sign-off, the flat timing, the clock report
-and the hand-off views of ``closure_clean`` are therefore not yet
-available.
+partitions routed there with no overflow. The route stage's global route was
+still at its 18th extra iteration after 22 minutes, about 2.5 minutes an
+iteration, and was stopped as not converging.
+
+The placements differ where the write data enters the result macros. In the
+band trial the gates that drive ``wd_in`` of result macro 1 stand in the
+channel beside its pins, and in the closing top they stand west of macro 0,
+with a ``BUFx12f`` each driving 33 um across it:
+
+.. code-block:: text
+
+   band trial:  wd_in[67] driver _09468_ INVx2_ASAP7_75t_R @232.864,290.655
+   closing top: wd_in[67] driver wire10230 BUFx12f_ASAP7_75t_R @185.956,277.695
+
+Over the macro only M6 runs horizontally, so those nets crowd it. What moved
+the gates has not been found; the views of the new partitions are the only
+input of the top's placement that differs from the band trial. The top's
+sign-off, the flat timing, the clock report and the hand-off views of
+``closure_clean`` are therefore not available.
 
 The release bars (``signoff run --release``) were run on the tile and the
 leaf into a folder of their own. Both read SIGNOFF FAIL on ``goals`` alone,
