@@ -239,6 +239,28 @@ input of the top's placement that differs from the band trial. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
 
+Flat timing over the closing partitions
+---------------------------------------
+
+With no closing top, the flat timing was run on the tile's and the leaf's
+sign-off netlists and parasitics of ``closure_clean`` under the routed top
+of ``top_hops_trial`` (run ``mixed_flat``, netlists and parasitics named by
+``NETLIST_*`` and ``SPEF_*``). The hops are then the trial's, timed into the
+closing partitions. Every check passes in both modes at both corners:
+
+.. code-block:: text
+
+   PASS flat_timing func slow: setup WNS 20.7 ps, hold WNS 48.2 ps, every partition port within its budget
+   PASS flat_timing func fast: setup WNS 259.5 ps, hold WNS 10.6 ps, every partition port within its budget
+   PASS flat_timing shift slow: setup WNS 4082.4 ps, hold WNS 48.2 ps, every partition port within its budget
+   PASS flat_timing shift fast: setup WNS 4511.3 ps, hold WNS 10.6 ps, every partition port within its budget
+
+At SS in ``func`` the tightest ports are the leaf's ``out_leaf_result[8]``
+(9.4 ps) and the tiles' ``out_data`` (26.6 to 30.7 ps). In ``shift`` at SS
+the tightest inputs are tile 2's ``in_data[80]`` (32.1 ps) and the leaf's
+``in_data[53]`` (54.4 ps). The tiles' ``scan_out`` no longer appears among
+the worst ports.
+
 The release bars (``signoff run --release``) were run on the tile and the
 leaf into a folder of their own. Both read SIGNOFF FAIL on ``goals`` alone,
 because the release allows no open item.

@@ -78,3 +78,4 @@ closure_first_leaf,lpm_leaf,final,0.000,0.000,0.011,0,0,,,,f86284a,partition inp
 closure_first_tile,lpm_tile,final,-0.070,-0.137,0.011,0,4,,,,f86284a,same transition budget; the ECO took 389 hold buffers and its routing shorted u_mem_b0_c2.read_data[99] to VDD; sign-off FAIL on lvs, electrical (27 pins up to 1.16 ns) and sdc; build stopped
 closure_clean_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,c1460fe,chain ends at scan_out; budgets from sign-off's register; ECO routed again after DRT-1231 and left 72 router markers; sign-off setup +23.4 ps and hold +15.0 ps; SIGNOFF OPEN on goals
 closure_clean_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,c1460fe,ECO swapped out_leaf_result[15] to SLVT (-0.8 ps to +1.1 ps); sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals
+mixed_flat,lpm_top,flat,0.000,0.000,0.011,,,,,,c1460fe,flat timing of the closure_clean tile and leaf sign-off netlists and parasitics under the routed top of top_hops_trial; func setup +20.7 ps at SS and hold +10.6 ps at FF; every partition port within its budget in both modes at both corners

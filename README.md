@@ -10,7 +10,7 @@ The picture shows the routed top of `signoff_closure` with both partitions as bl
 
 The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). Every level has a routed database and a GDS.
 
-The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run is the trial `top_hops_trial`.
+The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
 
 The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
 
@@ -25,7 +25,7 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
 | Latency | at most 40 cycles | 36 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
 | Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: +20.8 ps and +10.5 ps at sign-off in `signoff_closure`, +9.6 ps and +10.8 ps in the flow of `top_hops_trial` (estimates) | sign-off runs of `closure_clean` (`runs/closure.rst`); the top's from earlier runs, since its closing build has not finished |
-| Flat timing across the levels | met | `top_hops_trial` with the partitions of `signoff_closure`: setup +20.7 ps at SS, hold +11.5 ps at FF, every hop input within its budget (worst +30.6 ps, where the top's own report reads +28.8 ps); that trial's old tiles miss `scan_out` by 1.5 to 2.2 ps, which the new tiles close (+23.4 ps worst setup at their own sign-off). Not run on the closing build | `scripts/flat_timing.tcl` on `top_hops_trial` (`runs/closure.rst`) |
+| Flat timing across the levels | met | the closing tile and leaf under the routed top of `top_hops_trial` (`mixed_flat`): func setup +20.7 ps at SS, hold +10.6 ps at FF, every partition port within its budget in both modes at both corners; the trial top's own report puts the worst hop input at +28.8 ps where the flat check reads +30.6 ps. Not run on a closing top, since that top did not route | `scripts/flat_timing.tcl` on `mixed_flat` and `top_hops_trial` (`runs/closure.rst`) |
 | Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs of `closure_clean` and `signoff_closure` |
 | Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `closure_clean` finish reports; `runs/floorplan_attempts.rst` |
 | Die area | tile 13,750 µm², leaf 12,844 µm², top 117,800 µm² (goals) | 20,298, 19,969 and 164,985 µm²; not met | sign-off runs of `closure_clean`; the top's from its floorplan |
