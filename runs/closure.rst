@@ -233,8 +233,10 @@ with a ``BUFx12f`` each driving 33 um across it:
    band trial:  wd_in[67] driver _09468_ INVx2_ASAP7_75t_R @232.864,290.655
    closing top: wd_in[67] driver wire10230 BUFx12f_ASAP7_75t_R @185.956,277.695
 
-Over the macro only M6 runs horizontally, so those nets crowd it. What moved
-the gates has not been found; the views of the new partitions are the only
+Over the macro only M6 runs horizontally, so those nets crowd it. A region
+that held the result stage's 487 cells east of the spine column made global
+placement diverge (``GPL-0307``) and was not kept. What moved the gates has
+not been found; the views of the new partitions are the only
 input of the top's placement that differs from the band trial. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
