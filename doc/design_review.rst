@@ -268,8 +268,11 @@ Review of the closing runs
 --------------------------
 
 The faults below were found in the runs that closed the design, by a query
-on the flat timing and by the sign-off. The closing build ``closure_clean``
-(``runs/closure.rst``) covers each of them.
+on the flat timing and by the sign-off. ``runs/closure.rst`` gives the runs
+that cover them: the partitions of the closing build ``closure_clean``, the
+trial top ``top_hops_trial`` and the flat run ``mixed_flat`` of the closing
+partitions under that top. The closing build's own top did not route, so
+row 23 is covered only by those trials.
 
 .. list-table::
    :header-rows: 1
