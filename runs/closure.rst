@@ -235,9 +235,19 @@ with a ``BUFx12f`` each driving 33 um across it:
 
 Over the macro only M6 runs horizontally, so those nets crowd it. A region
 that held the result stage's 487 cells east of the spine column made global
-placement diverge (``GPL-0307``) and was not kept. What moved the gates has
-not been found; the views of the new partitions are the only
-input of the top's placement that differs from the band trial. The top's
+placement diverge (``GPL-0307``) and was not kept. A routability-driven
+placement of the same top read the same estimate (overflow 10,216) with the
+write-data gates again west of the macro, and its clock tree stage then
+stopped on ``DPL-0033``, because repair had sized a fixed hop buffer up to
+``BUFx12f`` over its neighbour (``detour_103_downstream ... overlaps
+detour_102_downstream``). The hop buffers stay fixed through every stage, so
+repair must not resize them; that is open. What moved the gates has not been
+found. At placement every scan flop of the top still has its scan input on
+one tie cell (991 pins), which the band trial placed at (106.9, 184.3) um and
+the closing top at (181.4, 221.8) um, and the write-data registers followed;
+that lead has not been checked. Apart from that, the views of the new
+partitions are the only input of the top's placement that differs from the
+band trial. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
 
