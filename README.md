@@ -14,7 +14,12 @@ The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 sig
 
 The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
 
-Every open item stands in `signoff/pending` with its figure and cause, and each figure below names the run that made it.
+Every open item stands in `signoff/pending` with its figure and cause, and each figure below names the run that made it. These weaknesses are known and not yet mended:
+
+- The tile's ECO router left 72 markers, 31 of them shorts, which its LVS and the sign-off's DRC on 44 of its 220 windows do not report. No DRC over every window has run.
+- The partitions are signed off with a `BUFx4` at each input (7 to 17 ps of slew), while the top holds each partition input to 50 ps. A transition budget in their constraints fails the sign-off's `sdc` check.
+- The hop buffers that lead a hop round a block stay fixed, but repair may resize them, and one trial stopped on the overlap (`DPL-0033`).
+- The hand-off fault test's output-delay case relies on the tile's worst setup path ending at `scan_out`, which is no longer so.
 
 ## Targets and results
 
