@@ -175,8 +175,30 @@ if {[llength $hops] > 0} {
     [ord::dbu_to_microns $column_x] [ord::dbu_to_microns $near_driver] [ord::dbu_to_microns $near_load]]
 }
 
+# Lift the scan inputs off their tie cell during global placement. Until the
+# chain is stitched every scan flop's SI sits on one tie net of 991 pins,
+# which pulled the result memories' write-data registers 100 um west of
+# their macros, and global route then could not clear the write data over
+# macro 0 (overflow 10,191 in the estimate, none with the net lifted).
+set tie_net [$block findNet scan_tie_lo]
+$tie_net setDoNotTouch 0
+set tied {}
+foreach iterm [$tie_net getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend tied $iterm
+  }
+}
+foreach iterm $tied {
+  $iterm disconnect
+}
+
 # place for timing
 global_placement -timing_driven -density $place_density
+foreach iterm $tied {
+  $iterm connect $tie_net
+}
+$tie_net setDoNotTouch 1
+puts "place: [llength $tied] scan inputs kept off the tie net in global placement"
 estimate_parasitics -placement
 
 # Lift the case analysis on scan_en and test_mode while the nets are
