@@ -241,13 +241,20 @@ write-data gates again west of the macro, and its clock tree stage then
 stopped on ``DPL-0033``, because repair had sized a fixed hop buffer up to
 ``BUFx12f`` over its neighbour (``detour_103_downstream ... overlaps
 detour_102_downstream``). The hop buffers stay fixed through every stage, so
-repair must not resize them; that is open. What moved the gates has not been
-found. At placement every scan flop of the top still has its scan input on
-one tie cell (991 pins), which the band trial placed at (106.9, 184.3) um and
-the closing top at (181.4, 221.8) um, and the write-data registers followed;
-that lead has not been checked. Apart from that, the views of the new
-partitions are the only input of the top's placement that differs from the
-band trial. The top's
+repair must not resize them; that is open. At placement every scan flop of the top still has its scan input on one tie
+cell (991 pins), which the band trial placed at (106.9, 184.3) um and the
+closing top at (181.4, 221.8) um, and the write-data registers followed it.
+With those pins lifted off the tie net during global placement alone, the
+closing top's estimate read no overflow at all:
+
+.. code-block:: text
+
+   closing top:        Total  10377523  1034595  9.97%  21 / 3 / 10191
+   tie net lifted:     Total  10377396   410369  3.95%   0 / 0 /     0
+
+The top's placement now lifts the tie net in that way (commit after
+``e999f70``). A top built so on the closing partitions (``top_tie_lifted``)
+was started at the end of this work and had not finished routing. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
 
