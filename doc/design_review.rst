@@ -330,3 +330,14 @@ row 23 is covered only by those trials.
        times the partitions' logic with the slews delivered. The partitions'
        own sign-off still assumes the ``BUFx4``.
      - ``scripts/flat_timing.tcl``, and the top's ECO slew report
+   * - 27
+     - Until the chain is stitched, every scan flop of the top has its scan
+       input on one tie net of 991 pins. Global placement pulled the result
+       memories' write-data registers about 100 um west of their macros
+       towards it, and the write data then crossed macro 0 on M6 alone,
+       which global route could not clear (overflow 10,191 in the estimate).
+     - Serious
+     - The top lifts the scan inputs off the tie net during global
+       placement and puts them back before repair.
+     - The top's ``report: place overflow`` line (0 with the net lifted, on
+       the closing partitions); no top built so has finished

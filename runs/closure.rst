@@ -252,8 +252,8 @@ closing top's estimate read no overflow at all:
    closing top:        Total  10377523  1034595  9.97%  21 / 3 / 10191
    tie net lifted:     Total  10377396   410369  3.95%   0 / 0 /     0
 
-The top's placement now lifts the tie net in that way (commit after
-``e999f70``). A top built so on the closing partitions (``top_tie_lifted``)
+The top's placement now lifts the tie net in that way (commit
+``f255db3``). A top built so on the closing partitions (``top_tie_lifted``)
 was started at the end of this work and had not finished routing. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
