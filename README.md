@@ -8,7 +8,7 @@ The picture shows the routed top of `signoff_closure` with both partitions as bl
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). Every level has a routed database and a GDS.
+The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). The partitions of the closing build and the top of `signoff_closure` have routed databases and GDS.
 
 The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so, but no top built that way has finished. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
 
@@ -23,7 +23,7 @@ Every open item stands in `signoff/pending` with its figure and cause, and each 
 
 ## Targets and results
 
-Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views. The closing build `closure_clean` has signed-off partitions, and its top had not finished routing when this table was written, so the top's figures come from the earlier runs named.
+Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views. The closing build `closure_clean` has signed-off partitions, and its top did not route, so the top's figures come from the earlier runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
