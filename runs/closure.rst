@@ -253,8 +253,28 @@ closing top's estimate read no overflow at all:
    tie net lifted:     Total  10377396   410369  3.95%   0 / 0 /     0
 
 The top's placement now lifts the tie net in that way (commit
-``f255db3``). A top built so on the closing partitions (``top_tie_lifted``)
-was started at the end of this work and had not finished routing. The top's
+``f255db3``). A top built so on the closing partitions (``top_tie_lifted``, in
+a side folder from commit ``e999f70`` with the same change, at eight
+threads) routed with no overflow and no router marker. Its flow ended at
+setup -1.2 ps on the tile 3 to leaf hop, which is the budget arc's
+check with the capture clock's early arrival, while the same hop reads
++17.6 ps in the top's hop report and +16.2 ps in the flat check
+(``u_leaf/in_data[59]`` at 532.4 and 533.8 ps against 550 ps). Its flat
+timing and clock report, run on its sign-off netlists and parasitics with
+the closing partitions, pass:
+
+.. code-block:: text
+
+   PASS flat_timing func slow: setup WNS 34.9 ps, hold WNS 48.2 ps, every partition port within its budget
+   PASS flat_timing func fast: setup WNS 274.4 ps, hold WNS 10.6 ps, every partition port within its budget
+   PASS flat_timing shift slow: setup WNS 4039.4 ps, hold WNS 46.2 ps, every partition port within its budget
+   PASS flat_timing shift fast: setup WNS 4470.7 ps, hold WNS 10.6 ps, every partition port within its budget
+   PASS clock_report func slow: skew 82.7 ps, insertion 470.6 ps, taps within 3.6 ps
+   PASS clock_report func fast: skew 74.2 ps, insertion 305.4 ps, taps within 17.5 ps
+
+@TOP2_SIGNOFF@ It is not the closing build, because its top was built
+outside the one ``make signoff`` run, so the pending list and the README
+keep the closing build's state. The top's
 sign-off, the flat timing, the clock report and the hand-off views of
 ``closure_clean`` are therefore not available.
 

@@ -79,4 +79,4 @@ closure_first_tile,lpm_tile,final,-0.070,-0.137,0.011,0,4,,,,f86284a,same transi
 closure_clean_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,c1460fe,chain ends at scan_out; budgets from sign-off's register; ECO routed again after DRT-1231 and left 72 router markers; sign-off setup +23.4 ps and hold +15.0 ps; SIGNOFF OPEN on goals
 closure_clean_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,c1460fe,ECO swapped out_leaf_result[15] to SLVT (-0.8 ps to +1.1 ps); sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals
 mixed_flat,lpm_top,flat,0.000,0.000,0.011,,,,,,c1460fe,flat timing of the closure_clean tile and leaf sign-off netlists and parasitics under the routed top of top_hops_trial; func setup +20.7 ps at SS and hold +10.6 ps at FF; every partition port within its budget in both modes at both corners
-top_tie_lifted,lpm_top,place,0.000,0.000,-0.003,0,,1554.8,19137,3.5,e999f70-dirty,closing partitions; the top placed with the 990 scan inputs lifted off their tie net during global placement (the change of f255db3); route estimate overflow 0 where the closing top read 10191; later stages still running when recorded
+top_tie_lifted,lpm_top,final,-0.001,-0.001,0.011,0,0,1626.4,19617,3.6,e999f70-dirty,closing partitions; top placed with the 990 scan inputs lifted off their tie net during global placement (the change of f255db3); route estimate overflow 0 where the closing top read 10191; flow setup -1.2 ps on the budget arc of u_leaf/in_data[59] (+17.6 ps in the hop report); flat timing passes in both modes at both corners (func +34.9 ps SS, hold +10.6 ps FF); skew 82.7 ps, taps 3.6 ps

@@ -10,7 +10,7 @@ The picture shows the routed top of `signoff_closure` with both partitions as bl
 
 The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). The partitions of the closing build and the top of `signoff_closure` have routed databases and GDS.
 
-The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so, but no top built that way has finished. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
+The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so. A top built that way on the closing partitions, in a side folder outside the `make signoff` run (`top_tie_lifted`), routed with no overflow and no router marker, and its flat timing passes every partition budget in both modes at both corners (func setup +34.9 ps at SS, hold +10.6 ps at FF), with the flops' skew at 82.7 ps and the taps within 3.6 ps. @TOP2_README@ The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
 
 The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
 
@@ -30,14 +30,14 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 | Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
 | Latency | at most 40 cycles | 36 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
 | Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: +20.8 ps and +10.5 ps at sign-off in `signoff_closure`, +9.6 ps and +10.8 ps in the flow of `top_hops_trial` (estimates) | sign-off runs of `closure_clean` (`runs/closure.rst`); the top's from earlier runs, since its closing build has not finished |
-| Flat timing across the levels | met | the closing tile and leaf under the routed top of `top_hops_trial` (`mixed_flat`): func setup +20.7 ps at SS, hold +10.6 ps at FF, every partition port within its budget in both modes at both corners; the trial top's own report puts the worst hop input at +28.8 ps where the flat check reads +30.6 ps. Not run on a closing top, since that top did not route | `scripts/flat_timing.tcl` on `mixed_flat` and `top_hops_trial` (`runs/closure.rst`) |
+| Flat timing across the levels | met | `top_tie_lifted` (the closing tile and leaf under a top built with the tie net lifted): func setup +34.9 ps at SS, hold +10.6 ps at FF, every partition port within its budget in both modes at both corners; the worst hop input is the leaf's `in_data[59]`, +16.2 ps in the flat check and +17.6 ps in the top's own report. Not run on a top built inside the closing `make signoff` | `scripts/flat_timing.tcl` on `top_tie_lifted` (`runs/closure.rst`) |
 | Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs of `closure_clean` and `signoff_closure` |
 | Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `closure_clean` finish reports; `runs/floorplan_attempts.rst` |
 | Die area | tile 13,750 µm², leaf 12,844 µm², top 117,800 µm² (goals) | 20,298, 19,969 and 164,985 µm²; not met | sign-off runs of `closure_clean`; the top's from its floorplan |
 | Top channel width | at most 12 µm | widest 10.26 µm, the band below the leaf | `flow/lpm_top/floorplan.tcl` check at floorplan |
-| Tap arrivals | within 20 ps at SS | 9.3 ps routed and extracted | `scripts/clock_report.tcl` on `signoff_closure` |
-| Clock skew, all flops | 100 ps | 98.6 ps at SS, 92.6 ps at FF | `scripts/clock_report.tcl` on `signoff_closure` |
-| Insertion delay | at most 590 ps | 474.6 ps | `scripts/clock_report.tcl` on `signoff_closure` |
+| Tap arrivals | within 20 ps at SS | 3.6 ps routed and extracted | `scripts/clock_report.tcl` on `top_tie_lifted` |
+| Clock skew, all flops | 100 ps | 82.7 ps at SS, 74.2 ps at FF | `scripts/clock_report.tcl` on `top_tie_lifted` |
+| Insertion delay | at most 590 ps | 470.6 ps | `scripts/clock_report.tcl` on `top_tie_lifted` |
 | Port registers against the mean arrival | within 30 ps | met in the clock check of every level's sign-off | sign-off runs of `closure_clean` (partitions) and `signoff_closure` (top) |
 | Gate-enable setup margin | about 350 ps | 468.5 to 481.7 ps | `signoff_closure_top` |
 | Hold buffers | under 10% of cell area | tile 5.3%, leaf 6.6%, top 0.5% | `scripts/cell_mix.tcl` on `signoff_closure` |
