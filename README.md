@@ -4,7 +4,7 @@ Burlap-LPM is a 64-bit longest-prefix-match route lookup engine for one 400GbE p
 
 ![Routed top level](runs/lpm_top_final.png)
 
-The picture shows the routed top of `signoff_closure` with both partitions as blocks (`runs/signoff_closure.rst`). The routed tile and leaf of the same run are in `runs/lpm_tile_final.png` and `runs/lpm_leaf_final.png`.
+The picture shows the routed top of `top_tie_lifted` with both partitions as blocks (`runs/closure.rst`). The hop from tile 1 to tile 2 runs down the column west of the result macros and the leaf. The routed tile and leaf of `closure_clean`, which that top holds, are in `runs/lpm_tile_final.png` and `runs/lpm_leaf_final.png`.
 
 ## Status
 
