@@ -272,7 +272,7 @@ the closing partitions, pass:
    PASS clock_report func slow: skew 82.7 ps, insertion 470.6 ps, taps within 3.6 ps
    PASS clock_report func fast: skew 74.2 ps, insertion 305.4 ps, taps within 17.5 ps
 
-@TOP2_SIGNOFF@ It is not the closing build, because its top was built
+Its sign-off (run without ``--record``) passes every check, DRC, LVS, slack, electrical, clocks and IR included, and reads ``SIGNOFF FAIL lpm_top (not signed off): 27 passed; failed: record; open: levels, goals``: ``record`` fails because its figures were compared with the earlier run's in ``runs/signoff.csv`` (``cell_area_um2: 1331.1, recorded as 1219.1``), and ``levels`` and ``goals`` are open on the die areas. It is not the closing build, because its top was built
 outside the one ``make signoff`` run, so the pending list and the README
 keep the closing build's state. The top's
 sign-off, the flat timing, the clock report and the hand-off views of

@@ -10,7 +10,7 @@ The picture shows the routed top of `top_tie_lifted` with both partitions as blo
 
 The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). The partitions of the closing build and the top of `signoff_closure` have routed databases and GDS.
 
-The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so. A top built that way on the closing partitions, in a side folder outside the `make signoff` run (`top_tie_lifted`), routed with no overflow and no router marker, and its flat timing passes every partition budget in both modes at both corners (func setup +34.9 ps at SS, hold +10.6 ps at FF), with the flops' skew at 82.7 ps and the taps within 3.6 ps. @TOP2_README@ The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
+The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so. A top built that way on the closing partitions, in a side folder outside the `make signoff` run (`top_tie_lifted`), routed with no overflow and no router marker, and its flat timing passes every partition budget in both modes at both corners (func setup +34.9 ps at SS, hold +10.6 ps at FF), with the flops' skew at 82.7 ps and the taps within 3.6 ps. Its sign-off passes every check, DRC, LVS, slack, electrical, clocks and IR included, and is open on `levels` and `goals`; it was run without `--record`, so its `record` check failed against the earlier run's figures. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
 
 The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
 
