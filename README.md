@@ -29,7 +29,7 @@ Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for th
 |---|---|---|---|
 | Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
 | Latency | at most 40 cycles | 36 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
-| Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: +20.8 ps and +10.5 ps at sign-off in `signoff_closure`, +9.6 ps and +10.8 ps in the flow of `top_hops_trial` (estimates) | sign-off runs of `closure_clean` (`runs/closure.rst`); the top's from earlier runs, since its closing build has not finished |
+| Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: setup +42.0 ps, hold +13.7 ps, 234.9 mW in the sign-off of `top_tie_lifted` (estimates) | sign-off runs of `closure_clean` for the partitions and of `top_tie_lifted` for the top (`runs/closure.rst`) |
 | Flat timing across the levels | met | `top_tie_lifted` (the closing tile and leaf under a top built with the tie net lifted): func setup +34.9 ps at SS, hold +10.6 ps at FF, every partition port within its budget in both modes at both corners; the worst hop input is the leaf's `in_data[59]`, +16.2 ps in the flat check and +17.6 ps in the top's own report. Not run on a top built inside the closing `make signoff` | `scripts/flat_timing.tcl` on `top_tie_lifted` (`runs/closure.rst`) |
 | Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs of `closure_clean` and `signoff_closure` |
 | Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `closure_clean` finish reports; `runs/floorplan_attempts.rst` |
