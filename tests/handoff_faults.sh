@@ -103,12 +103,13 @@ break_file missing_liberty_pin lpm_tile lpm_tile_slow.lib awk '
 expect missing_liberty_pin fail lpm_tile pins 'slow Liberty: .*scan_in is missing'
 expect missing_liberty_pin fail lpm_top link 'instance u_tile0 port scan_in not found'
 
-# The output budgets 2 ps longer. The tile's worst setup path in the
-# sign-off leaves through scan_out, so its slack moves with them.
+# The output budgets 100 ps longer. The tile's worst output path has less
+# than 100 ps of setup slack more than its worst path of any kind, so the
+# worst slack moves, wherever that path ends.
 echo "handoff_faults: changed output delay"
 make_folder changed_output_delay
 break_file changed_output_delay lpm_tile lpm_tile_func_slow.sdc \
-  sed -E 's/^set_output_delay 780\.000000 (.* -max .*)$/set_output_delay 782.000000 \1/'
+  sed -E 's/^set_output_delay 780\.000000 (.* -max .*)$/set_output_delay 880.000000 \1/'
 expect changed_output_delay fail lpm_tile timing 'FAIL handoff_timing lpm_tile func slow: setup slack'
 
 # the setup uncertainty 2 ps larger, which moves every setup slack
