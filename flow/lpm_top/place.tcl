@@ -199,6 +199,19 @@ foreach iterm $tied {
 }
 $tie_net setDoNotTouch 1
 puts "place: [llength $tied] scan inputs kept off the tie net in global placement"
+
+# The hop buffers stay where they were put through global placement, and are
+# then left to legalization like any cell: repair upsizes some of them, and
+# kept firm they overlapped their neighbours in the column (DPL-0033, ten
+# buffers grown to BUFx12f on the closing partitions).
+set detours [lmap inst [$block getInsts] {
+  if {![string match detour_* [$inst getName]]} continue
+  set inst
+}]
+foreach inst $detours {
+  $inst setPlacementStatus PLACED
+}
+puts "place: [llength $detours] hop buffers placed for legalization"
 estimate_parasitics -placement
 
 # Lift the case analysis on scan_en and test_mode while the nets are
