@@ -192,8 +192,15 @@ foreach iterm $tied {
   $iterm disconnect
 }
 
-# place for timing
-global_placement -timing_driven -density $place_density
+# Place for timing, with the density penalty raised by at most 2% an
+# iteration (the placer's default is 5%). On the closing partitions the
+# default step diverged at an overflow of 0.20: the wire length rose by 136%
+# in ten iterations, the placer did not revert, and the cells spread over the
+# whole free area (repair then added 11,000 buffers, setup -1.23 ns). The
+# top of top_tie_lifted diverged at the same point and was saved by the
+# placer's revert. With 1.02 the same inputs converge to an overflow of 0.10
+# in 1,048 iterations, wire length 201,000 um.
+global_placement -timing_driven -density $place_density -max_phi_coef 1.02
 foreach iterm $tied {
   $iterm connect $tie_net
 }
