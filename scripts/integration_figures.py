@@ -172,6 +172,7 @@ for corner, process in CORNERS:
         "tap": r"clock_report: tap (\S+) +(%s) ps" % NUMBER,
         "spread": r"(PASS|FAIL|INFO) taps +spread (%s) ps \(at most (%s) at the slow corner\)" % (NUMBER, NUMBER),
         "verdict": r"(PASS|FAIL) clock_report (\w+) (\w+)(?::.*)?",
+        "drivers": r"INFO clock_report: (\d+) drivers without parasitics, listed in (\S+)",
     }, ignored=[r"Warning \d+:"])
     mode, read_corner = need(found, "mode", path, 1)[0]
     if (mode, read_corner) != ("func", corner):
@@ -192,6 +193,10 @@ for corner, process in CORNERS:
     unannotated = [match for match in unannotated if match]
     if len(unannotated) != 1:
         fail("%s/clock_report/func_%s/annotation.rpt: no count of unannotated drivers" % (checks, corner))
+    for count, listing in found["drivers"]:
+        if int(count) != int(unannotated[0].group(1)):
+            fail("%s: %s drivers without parasitics, where %s counts %s" % (
+                path, count, listing, unannotated[0].group(1)))
     clock[process] = {
         "taps": taps, "flops": int(flops[0]), "earliest": (float(flops[1]), flops[2]),
         "latest": (float(flops[3]), flops[4]), "skew": float(skew[1]), "skew_limit": float(skew[2]),
@@ -245,6 +250,7 @@ for mode in MODES:
             "reading": r"flat_timing: reading (\S+)(?: for (\S+))?",
             "gates": r"flat_timing: test enable of (\d+) clock gates held at 0",
             "nets": r"flat_timing: (\d+) nets without parasitics, see \S+",
+            "drivers": r"INFO flat_timing: (\d+) drivers without parasitics, listed in \S+",
             "slack": r"(PASS|FAIL) (setup|hold) +WNS (%s) ps, TNS (%s) ps" % (NUMBER, NUMBER),
             "ports": r"(PASS|FAIL) ports (\S+) +mean clock (%s) ps, worst port (\S+) (%s) to (%s) ps against (%s) to (%s), margin (%s) ps"
                      % ((NUMBER,) * 6),
@@ -607,6 +613,25 @@ driven = sum(1 for line in effective if line.startswith("set_driving_cell") and 
 transitions = sum(1 for line in effective if line.startswith("set_input_transition"))
 view_windows = sorted(glob.glob(build + "/lpm_top/views/*/*.windows"))
 
+# The top's slew limit at the partition inputs, from its copies of the
+# partition views, and the inputs over it after the top's ECO
+view_limits = set()
+for path in sorted(glob.glob(build + "/lpm_top/views/*/*_slow.lib")):
+    view_limits.update(float(value) for value in re.findall(r"max_transition : ([\d.]+);", "\n".join(read_lines(path))))
+if len(view_limits) != 1:
+    fail("the top's partition views give %s as input slew limits, not one figure" % (sorted(view_limits) or "nothing"))
+view_limit = view_limits.pop()
+path = build + "/lpm_top/reports/eco_slew.rpt"
+slew_misses = []
+for number, line in enumerate(read_lines(path), 1):
+    line = line.strip()
+    if not line or line == "max slew" or set(line) == {"-"} or re.fullmatch(r"Pin +Limit +Slew +Slack", line):
+        continue
+    match = re.fullmatch(r"(\S+) +(%s) +(%s) +(%s) \(VIOLATED\)" % (NUMBER, NUMBER, NUMBER), line)
+    if not match:
+        fail("%s line %d not parsed: %s" % (path, number, line))
+    slew_misses.append((match.group(1), float(match.group(2)), float(match.group(3))))
+
 # Write the document
 say("writing " + arguments.output)
 command = "python3 scripts/integration_figures.py %s" % run
@@ -810,10 +835,11 @@ rows = []
 tile_sdc = sdcs[("lpm_tile", "func")]
 for group, direction, mode, (low, high), allowed, measured in partition_rows:
     if direction == "input":
-        transition = [tile_sdc["transition"].get((group, side)) for side in ("min", "max")]
-        if None in transition:
-            fail("constraints/lpm_tile_func.sdc has no input transition for %s" % group)
-        limit = "input delay %s to %s, slew %s to %s" % (ps(low), ps(high), ps(transition[0]), ps(transition[1]))
+        driver = tile_sdc["driver"].get(group)
+        if driver is None:
+            fail("constraints/lpm_tile_func.sdc has no driving cell on %s" % group)
+        limit = "input delay %s to %s, slew at most %s (the top's limit); the partition is signed off with a ``%s`` driving it" % (
+            ps(low), ps(high), ps(view_limit), driver)
     else:
         load = tile_sdc["load"].get(group)
         if load is None:
@@ -851,19 +877,32 @@ for mode in MODES:
 text += ["The flat setup and hold slack of the same runs, with the port budgets' verdict:", ""]
 text += table(["Mode", "Corner", "Setup WNS (ps)", "Hold WNS (ps)", "Flat check"], rows, [15, 15, 25, 25, 20])
 
-text += section("Not measured")
-unmeasured = [
-    "- The slew at each partition input against its %s ps maximum transition. The"
-    % ps(tile_sdc["transition"][("in_*", "max")]),
-    "  flat check reports arrivals only.",
+text += section("Slew at the partition inputs")
+text += [
+    "The partitions are signed off with a ``%s`` driving every input. The top holds" % tile_sdc["driver"].get("in_*"),
+    "each partition input to %s ps in its copies of the partition views, and its ECO" % ps(view_limit),
+    "reports every pin over that limit with the slow and the fast corner loaded",
+    "(``%s/lpm_top/reports/eco_slew.rpt``). The flat check times the partitions' logic" % build,
+    "with the slews that the top delivers.",
+    "",
 ]
-if driven and not transitions:
+if slew_misses:
+    text += ["%d partition input%s over the limit after the top's ECO:" % (
+        len(slew_misses), "s are" if len(slew_misses) > 1 else " is"), ""]
+    text += table(["Pin", "Limit (ps)", "Slew (ps)"],
+                  [["``%s``" % pin, ps(limit), ps(slew)] for pin, limit, slew in slew_misses], [50, 25, 25])
+    notes.append("%d partition inputs over the top's slew limit" % len(slew_misses))
+else:
+    text += ["No partition input is over the limit after the top's ECO.", ""]
+
+text += section("Not measured")
+unmeasured = []
+if driven and transitions:
     unmeasured += [
-        "- The sign-off of this run drove the partition inputs by a",
-        "  ``%s`` (``set_driving_cell`` in its ``effective.sdc``), not by the" % tile_sdc["driver"].get("clk", "driving cell"),
-        "  input transition of the constraints in this checkout.",
+        "- The sign-off of this run read input transitions at the partition inputs, where",
+        "  the constraints of this checkout give a driving cell.",
     ]
-    notes.append("the run's partition sign-off drove inputs by a driving cell, not by the checkout's input transition")
+    notes.append("the run's partition sign-off read input transitions")
 if not view_windows:
     unmeasured += [
         "- The top's copies of the partition views in this build carry no budget windows",
