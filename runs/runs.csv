@@ -75,8 +75,18 @@ leaf_fp3_dense,lpm_leaf,route,-0.005,-0.034,0.006,0,,935.3,8310,13.3,925631d,den
 leaf_fp3_use65,lpm_leaf,place,-0.002,-0.002,-0.027,672,,855.1,7486,12.8,925631d-dirty,dense row with channels at 65% and an 18.7 um band (174.0 x 104.8 um); vertical overflow at the channel mouths; stopped at placement
 top_hops_trial,lpm_top,final,0.000,0.000,0.011,0,0,1646.0,19807,3.8,2aa5661-dirty,partitions of signoff_closure; views read first with budget windows and 50 ps input limits; 116 hops led round the leaf; ECO routed again after DRT-1231; flow setup +9.6 ps and hold +10.8 ps; flat setup +20.7 ps at SS and hold +11.5 ps at FF; worst input budget +30.6 ps flat and +28.8 ps in the top report; 23 partition inputs over 50 ps after the ECO; band 6 um
 closure_first_leaf,lpm_leaf,final,0.000,0.000,0.011,0,0,,,,f86284a,partition inputs on a 50 ps transition budget in place of the BUFx4; sign-off setup +2.6 ps and hold +11.2 ps but FAIL on sdc (117 inputs without a driving cell) and goals; build stopped
-closure_first_tile,lpm_tile,final,-0.070,-0.137,0.011,0,4,,,,f86284a,same transition budget; the ECO took 389 hold buffers and its routing shorted u_mem_b0_c2.read_data[99] to VDD; sign-off FAIL on lvs, electrical (27 pins up to 1.16 ns) and sdc; build stopped
+closure_first_tile,lpm_tile,final,-0.070,-0.137,0.011,0,4,,,,f86284a,same transition budget; the ECO took 389 hold buffers and its routing shorted u_mem_b0_c2.read_data[99] to VDD; sign-off FAIL on lvs and electrical (27 pins up to 1.16 ns) and sdc; build stopped
 closure_clean_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,c1460fe,chain ends at scan_out; budgets from sign-off's register; ECO routed again after DRT-1231 and left 72 router markers; sign-off setup +23.4 ps and hold +15.0 ps; SIGNOFF OPEN on goals
 closure_clean_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,c1460fe,ECO swapped out_leaf_result[15] to SLVT (-0.8 ps to +1.1 ps); sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals
 mixed_flat,lpm_top,flat,0.000,0.000,0.011,,,,,,c1460fe,flat timing of the closure_clean tile and leaf sign-off netlists and parasitics under the routed top of top_hops_trial; func setup +20.7 ps at SS and hold +10.6 ps at FF; every partition port within its budget in both modes at both corners
-top_tie_lifted,lpm_top,final,-0.001,-0.001,0.011,0,0,1626.4,19617,3.6,e999f70-dirty,closing partitions; top placed with the 990 scan inputs lifted off their tie net during global placement (the change of f255db3); route estimate overflow 0 where the closing top read 10191; flow setup -1.2 ps on the budget arc of u_leaf/in_data[59] (+17.6 ps in the hop report); flat timing passes in both modes at both corners (func +34.9 ps SS, hold +10.6 ps FF); skew 82.7 ps, taps 3.6 ps
+top_tie_lifted,lpm_top,final,-0.001,-0.001,0.011,0,0,1626.4,19617,3.6,e999f70-dirty,closing partitions; top placed with the 990 scan inputs lifted off their tie net during global placement (the change of f255db3); route estimate overflow 0 where the closing top read 10191; flow setup -1.2 ps on the budget arc of u_leaf/in_data[59] (+17.6 ps in the hop report); flat timing passes in both modes at both corners (func +34.9 ps SS and hold +10.6 ps FF); skew 82.7 ps and taps 3.6 ps
+closure_rerun_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,af9d133,make -j3 signoff from an empty build folder; the ECO routed the 62 nets named in its 72 markers again and ended with the same 72; sign-off setup +23.6 ps and hold +15.0 ps; SIGNOFF OPEN on goals
+closure_rerun_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,af9d133,make -j3 signoff from an empty build folder; the same layout as closure_clean; sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals
+closure_rerun_top,lpm_top,place,,,,,,,,,af9d133,stopped in placement: repair grew ten fixed hop buffers to BUFx12f over their neighbours (DPL-0033)
+release_top_place_trial,lpm_top,place,-0.252,-5.037,0.021,3484,,3644.8,31083,8.1,e19f5f9,hop buffers legalized after global placement; global placement diverged at overflow 0.20 (wire length +136% in ten iterations; no revert) and repair added 4592 buffers in its second timing-driven pass
+gpl_step_1.03,lpm_top,gpl,,,,,,,,,e19f5f9-dirty,global placement alone with -max_phi_coef 1.03 on the inputs of release_top_place_trial: no divergence; overflow 0.10 after 686 iterations at 212000 um of wire
+gpl_step_1.02,lpm_top,gpl,,,,,,,,,e19f5f9-dirty,global placement alone with -max_phi_coef 1.02 on the inputs of release_top_place_trial: no divergence; overflow 0.10 after 1048 iterations at 201000 um of wire; adopted in 5e91f36
+release_1_0_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,5e91f36,make -j3 signoff from an empty build folder; the same tile as closure_rerun; sign-off setup +23.6 ps and hold +15.0 ps; SIGNOFF OPEN on goals; release run FAIL on goals alone
+release_1_0_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,5e91f36,make -j3 signoff from an empty build folder; sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals; release run FAIL on goals alone
+release_1_0_top,lpm_top,final,-0.013,-0.013,0.013,0,0,1665.7,20227,3.7,5e91f36,placement setup +11 ps and overflow 0 with all 232 hop buffers; flow setup -13.5 ps on the budget arc of u_tile1/in_data[46] (hop report margin +6.7 ps); sign-off setup +44.8 ps and hold +15.1 ps at 234.9 mW; SIGNOFF OPEN on levels and goals
+release_1_0_flat,lpm_top,flat,0.000,0.000,0.011,,,,,,5e91f36,flat timing passes in both modes at both corners with every partition port within its budget (func setup +23.9 ps SS and hold +10.6 ps FF; worst hop u_tile1/in_data[46] margin +6.5 ps); skew 87.3 ps SS and 83.3 ps FF; taps within 7.8 ps SS; insertion 473.6 ps

@@ -32,11 +32,11 @@ lpm_tile,excepted_endpoints,0
 lpm_tile,exceptions,2
 lpm_tile,hold_slack_ns,0.014993
 lpm_tile,period_ns,1
-lpm_tile,power_mw,39.6628
-lpm_tile,setup_slack_ns,0.023431
+lpm_tile,power_mw,39.6626
+lpm_tile,setup_slack_ns,0.023609
 lpm_tile,synth_cells,6969
 lpm_tile,timed_endpoints,8960
-lpm_tile,wire_length_um,157219
+lpm_tile,wire_length_um,157217
 lpm_top,bench_cycles,6957
 lpm_top,bench_latency_cycles,36
 lpm_top,bench_lookups_per_cycle,1
@@ -44,16 +44,16 @@ lpm_top,bench_quiet_end_ns,6008
 lpm_top,bench_quiet_start_ns,5008
 lpm_top,bench_steady_end_ns,6860
 lpm_top,bench_steady_start_ns,3897
-lpm_top,cell_area_um2,1219.08
-lpm_top,core_area_um2,162455
-lpm_top,die_area_um2,163328
+lpm_top,cell_area_um2,1370.48
+lpm_top,core_area_um2,164107
+lpm_top,die_area_um2,164984
 lpm_top,excepted_endpoints,2004
 lpm_top,exceptions,6
-lpm_top,hold_slack_ns,0.010496
+lpm_top,hold_slack_ns,0.015088
 lpm_top,max_delays_ns,5.8
 lpm_top,period_ns,1
-lpm_top,power_mw,234.291
-lpm_top,setup_slack_ns,0.020821
+lpm_top,power_mw,234.858
+lpm_top,setup_slack_ns,0.044848
 lpm_top,synth_cells,6211
 lpm_top,timed_endpoints,7614
-lpm_top,wire_length_um,245966
+lpm_top,wire_length_um,232707
