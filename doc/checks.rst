@@ -187,27 +187,30 @@ Each check must be seen to fail on a bad input. These were shown to fail:
 What has run
 ------------
 
-Every script has run at the end of ``make signoff`` in a clean checkout, on
-the levels that it built (``signoff_clean`` in ``runs/runs.csv``), and again
-on the levels of ``signoff_closure``, each time with every level's sign-off
-layout and parasitics. ``runs/signoff_closure.rst`` gives those results.
-The four-state run passes on the RTL and on the final netlists, and the scan
-shift passes through all six chains. The clock report passes skew
-(98.6 ps), insertion delay (474.6 ps) and the tap spread (9.3 ps) at the
-slow corner. The cell mix passes hold buffers, SLVT and channel widths, and
-misses utilization. The idle window draws 2.89 mW of standard-cell power,
-7.6% of the workload's 38.06 mW.
+Every script ran at the end of ``make signoff`` in the clean checkout of the
+release build ``release_1_0`` (``runs/release.rst``), on the levels that it
+built, with every level's sign-off layout and parasitics:
 
-The flat timing was last run on ``top_hops_trial``, a top rebuilt with the
-budget windows and the hop buffers over the partitions of
-``signoff_closure`` (``runs/closure.rst``). It passes setup by 20.7 ps at SS
-and hold by 11.5 ps at FF in ``func``, and every hop input meets its budget,
-while the old tiles' ``scan_out`` leaves 1.5 to 2.2 ps late. The scripts
-have not run on the closing build ``closure_clean``, whose top had not
-finished.
+- The four-state run passes on the RTL and on the final netlists
+  (``scan_out`` reads unknown and is not judged).
+- The scan shift passes through all six chains of the top.
+- The flat timing passes in both modes at both corners: func setup +23.9 ps
+  at SS and hold +10.6 ps at FF, with every partition port within its
+  budget; the least margin is tile 1's ``in_data[46]``, +6.5 ps at SS.
+- The clock report passes skew (87.3 ps at SS, 83.3 ps at FF), insertion
+  delay (473.6 ps) and the tap spread (7.8 ps at SS).
+- The cell mix passes hold buffers, SLVT and channel widths at every level,
+  and misses utilization in the tile (16.6%) and the leaf (11.5%), both on
+  the pending list.
+- The idle window draws 2.708 mW of standard-cell power, 7.0% of the
+  workload's 38.819 mW.
 
-The hand-off checks (``scripts/handoff_check.sh``) have run on the
-``signoff_closure`` build, where all 30 pass (``runs/handoff.rst``).
+The hand-off checks (``scripts/handoff_check.sh``) ran on the views of that
+build, and all 30 pass with a worst difference of 0.05 ps against the
+sign-off's slack; ``make handoff-faults`` shows each of them failing on its
+broken view (``runs/release.rst``). The earlier runs are in
+``runs/signoff_clean.rst``, ``runs/signoff_closure.rst`` and
+``runs/closure.rst``.
 
 Surviving mutants
 -----------------

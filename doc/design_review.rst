@@ -341,3 +341,40 @@ row 23 is covered only by those trials.
        placement and puts them back before repair.
      - The top's ``report: place overflow`` line (0 with the net lifted, on
        the closing partitions); no top built so has finished
+   * - 28
+     - The buffers that lead a hop round a block were kept firm through
+       every stage, while repair was free to resize them. On the closing
+       partitions repair grew ten of them to ``BUFx12f``, which then
+       overlapped their neighbours in the column, and the top's placement
+       stopped on the legality check (``DPL-0033``).
+     - Serious
+     - The hop buffers are firm through global placement only, and are then
+       legalized like any other cell.
+     - The top's ``report: place detour buffers`` line and the legality
+       check of every later stage, in ``release_1_0``
+   * - 29
+     - The top's global placement diverged at an overflow of 0.20 with the
+       placer's default density-penalty step: its wire length rose by 136%
+       in ten iterations, the placer did not revert, and the cells spread
+       over the whole free area (repair then added about 11,000 buffers,
+       setup -1.23 ns). The top of ``top_tie_lifted`` diverged at the same
+       point and was saved only by the placer's own revert.
+     - Serious
+     - The top's placement raises the density penalty by at most 2% an
+       iteration; the same inputs then converge to an overflow of 0.10.
+     - The top's placement log (no ``GPL-0324`` divergence warning) and its
+       ``report: gpl`` lines, in ``release_1_0``
+   * - 30
+     - The tile's ECO leaves 72 router markers (31 shorts, 12 spacing, 23
+       end-of-line keep-out, 6 others). 57 of them name a net with one of
+       the 268 hold buffers that the ECO inserts. Routing the marked nets
+       again from their global route gives the same 72. The sign-off's
+       routing check reads 0 rule violations and 0 shorts over the whole
+       routed database, its LVS passes, and its DRC reads 44 of the tile's
+       220 windows and reports nothing, so no sign-off check sees the
+       markers; which side is right has not been settled.
+     - Not settled
+     - None yet. The cause lies in the placement of the new buffers or in
+       their global route, not in the nets' wires.
+     - The tile's ``report: eco drc`` line; no DRC over every window of the
+       tile has run

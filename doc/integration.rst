@@ -226,7 +226,7 @@ In scan shift (mode ``shift``, 100 MHz) ``scan_en`` and ``test_mode`` are both
 high, and the tester drives and strobes at 40% of its 10 ns cycle. There are
 six chains: chain 0 in the top, chains 1 to 4 in tiles 0 to 3 and chain 5 in
 the leaf. No chain crosses a level, so none needs a lockup latch, and you can
-join them to the chip's chains in any order. In ``signoff_closure`` the chains
+join them to the chip's chains in any order. In ``release_1_0`` the chains
 hold 990, 1632 (each tile) and 1193 scan flops, and chain 5 delivers its
 pattern inverted at ``scan_out[5]`` (``scripts/scan_shift.sh``).
 
@@ -278,16 +278,17 @@ The design is not signed off, and ``signoff/pending`` lists every open item
 with its figure. These are the ones that matter to you, with the limits of
 the checks behind the figures above:
 
-- The tile's own sign-off is open on its ``scan_out`` output budget, and the
-  top's on its ``levels`` check, which waits for the tile.
-- The flat timing misses two partition budgets at SS while its setup and hold
-  pass: ``u_tile2/in_data[42]`` arrives after its 550 ps input budget, at the
-  end of the hop from tile 1 that crosses the leaf, and every tile's
-  ``scan_out`` leaves a few ps after its window. The top's flow reads the
-  partitions' views only after its constraints, so its own repair never timed
-  a hop.
-- The slew at the partition inputs is not held to the constraints' maximum
-  transition by any check.
+- Every level's sign-off is open on its die-area goal, the outline at 54%
+  utilization, which the row of eight memories with its pin channels cannot
+  meet, and the top's also on ``levels``, which waits for the partitions.
+  Every other check of every level passes.
+- The partitions are signed off with a ``BUFx4`` driving every input, while
+  the top holds the partition inputs to 50 ps of slew; three inputs are over
+  that after the top's ECO (listed above). The flat timing, which times the
+  partitions' logic with the slews that the top delivers, passes.
+- The tile's ECO leaves 72 router markers that no sign-off check reports:
+  the sign-off's routing check reads none over the whole tile, and its DRC
+  reads 44 of the tile's 220 windows. No DRC over every window has run.
 - The static drop takes the M9 straps as ideal along their whole length, and
   its memory power is the specification's estimate.
 - Power leaves out glitches, and the memory power rests on typical views.

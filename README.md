@@ -4,50 +4,53 @@ Burlap-LPM is a 64-bit longest-prefix-match route lookup engine for one 400GbE p
 
 ![Routed top level](runs/lpm_top_final.png)
 
-The picture shows the routed top of `top_tie_lifted` with both partitions as blocks (`runs/closure.rst`). The hop from tile 1 to tile 2 runs down the column west of the result macros and the leaf. The routed tile and leaf of `closure_clean`, which that top holds, are in `runs/lpm_tile_final.png` and `runs/lpm_leaf_final.png`.
+The picture shows the routed top of `release_1_0` with its partitions as blocks (`runs/release.rst`). The hop from tile 1 to tile 2 runs down the column west of the result macros and the leaf. The routed tile and leaf of the same run are in `runs/lpm_tile_final.png` and `runs/lpm_leaf_final.png`.
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`, with each level's outline at 54% utilization). The partitions of the closing build and the top of `signoff_closure` have routed databases and GDS.
+Release 1.0 is the build `release_1_0` at commit `5e91f36` (`runs/release.rst`): every level rebuilt by `make -j3 signoff` in a clean checkout whose build folder started empty, its hand-off views built by `make -j3 handoff` and checked by `make handoff-check`, and `signoff run --release` on every level. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`). The figures below come from that run; later commits change documents and records only.
 
-The closing build `closure_clean` (`runs/closure.rst`) was made by `make -j3 signoff` in a clean checkout whose build folder started empty at commit `c1460fe`. Its tile and leaf read SIGNOFF OPEN, with every check passed except the die-area goal, which no floorplan of the eight-memory row can meet (`runs/floorplan_attempts.rst`). The top of that build did not route: its global route stopped converging over result macro 0, where its placement put the memories' write-data gates west of the macro instead of in the channel beside their pins, and the run was stopped. The cause was the scan inputs' shared tie net, which pulled those registers during global placement; with it lifted the estimate reads no overflow, and the top's flow now does so. A top built that way on the closing partitions, in a side folder outside the `make signoff` run (`top_tie_lifted`), routed with no overflow and no router marker, and its flat timing passes every partition budget in both modes at both corners (func setup +34.9 ps at SS, hold +10.6 ps at FF), with the flops' skew at 82.7 ps and the taps within 3.6 ps. Its sign-off passes every check, DRC, LVS, slack, electrical, clocks and IR included, and is open on `levels` and `goals`; it was run without `--record`, so its `record` check failed against the earlier run's figures. The top's latest sign-off is therefore still that of `signoff_closure` (OPEN on `levels` alone), and the flat timing's latest run (`mixed_flat`) times the closing partitions under the routed top of the trial `top_hops_trial`, where every partition budget is met.
+No level is signed off. The sign-off of each level reads SIGNOFF OPEN, with every check passed except these, each on the pending list (`signoff/pending`) with its figure and cause:
 
-The top's flow now times through its partitions. Every top stage reads the partitions' timing views ahead of its constraints, the top's copies of the views carry each input's budget window and a 50 ps slew limit, and hops that would cross a block are led round it through fixed buffers. The tile's `scan_out` closes, because its chain ends on the flop at the pin and the flow counts port budgets from the register that sign-off uses.
+- `goals` at every level: the die-area goal, the outline at 54% utilization. The tile is 20,298 µm² against 13,750, the leaf 19,969 against 12,844 and the top 164,985 against 117,800. A row of eight memories whose pins all face one 84 µm edge, with the channels that their pins need and the band between them, takes more area than the logic can fill at 54%. Three floorplans were tried (`runs/floorplan_attempts.rst`); the densest that routes globally saves 2.4% (tile) and 7.0% (leaf) and has had no detailed route or sign-off, so the routed floorplan is kept.
+- `levels` at the top, which follows from the partitions' goals.
 
-Every open item stands in `signoff/pending` with its figure and cause, and each figure below names the run that made it. These weaknesses are known and not yet mended:
+The release runs (`signoff run --release`, where nothing may be open) read SIGNOFF FAIL at every level on the same items and on nothing else. The project's own checks pass (`make signoff` ends with `PASS run_checks: 13 checks, 2 open on the pending list`); the two open ones are the partitions' utilization in `scripts/cell_mix.tcl`.
 
-- The tile's ECO router left 72 markers, 31 of them shorts, which its LVS and the sign-off's DRC on 44 of its 220 windows do not report. No DRC over every window has run.
-- The partitions are signed off with a `BUFx4` at each input (7 to 17 ps of slew), while the top holds each partition input to 50 ps. A transition budget in their constraints fails the sign-off's `sdc` check.
-- The hop buffers that lead a hop round a block stay fixed, but repair may resize them, and one trial stopped on the overlap (`DPL-0033`).
-- The hand-off fault test's output-delay case relies on the tile's worst setup path ending at `scan_out`, which is no longer so.
+These weaknesses are known and not mended (the first two are rows 30 and 26 of the design review, `doc/design_review.rst`):
+
+- The tile's ECO leaves 72 router markers, 31 of them shorts, 57 of them on nets of the hold buffers that it inserts. Routing those nets again gives the same 72. The sign-off's routing check reads 0 violations and 0 shorts over the whole tile, its LVS passes and its DRC reads 44 of 220 windows, so no sign-off check reports them; a DRC over every window has not run.
+- The partitions are signed off with a `BUFx4` at each input (7 to 17 ps of slew), while the top holds each partition input to 50 ps. Three inputs are over that limit after the top's ECO (`u_tile1/in_data[46]` 94.3 ps, `u_leaf/in_data[64]` 91.5 ps, `u_tile1/in_data[49]` 71.5 ps); the flat timing, which times the partitions' logic with the slews that the top delivers, passes. A transition budget in the partitions' constraints fails the sign-off's `sdc` check.
+- The top's own flow reads setup -13.5 ps on the budget arc of `u_tile1/in_data[46]`, an arc about 20 ps tighter than the budget that the flat check and the top's hop report measure (margin +6.5 and +6.7 ps there).
+- `scan_out` reads unknown after reset on the final netlists, since each chain ends on a datapath register without reset; `scripts/xcheck.sh` does not judge it.
 
 ## Targets and results
 
-Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views. The closing build `closure_clean` has signed-off partitions, and its top did not route, so the top's figures come from the earlier runs named.
+Every figure is from `release_1_0` at commit `5e91f36`. Figures marked "estimate" rest on the SRAMs' typical-only timing view or, for the top's clock tree, on the partitions' views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
-| Latency | at most 40 cycles | 36 | bench `+test=workload` in the partitions' sign-off runs of `closure_clean` |
-| Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.4 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views: setup +42.0 ps, hold +13.7 ps, 234.9 mW in the sign-off of `top_tie_lifted` (estimates) | sign-off runs of `closure_clean` for the partitions and of `top_tie_lifted` for the top (`runs/closure.rst`) |
-| Flat timing across the levels | met | `top_tie_lifted` (the closing tile and leaf under a top built with the tie net lifted): func setup +34.9 ps at SS, hold +10.6 ps at FF, every partition port within its budget in both modes at both corners; the worst hop input is the leaf's `in_data[59]`, +16.2 ps in the flat check and +17.6 ps in the top's own report. Not run on a top built inside the closing `make signoff` | `scripts/flat_timing.tcl` on `top_tie_lifted` (`runs/closure.rst`) |
-| Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | sign-off runs of `closure_clean` and `signoff_closure` |
-| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | `closure_clean` finish reports; `runs/floorplan_attempts.rst` |
-| Die area | tile 13,750 µm², leaf 12,844 µm², top 117,800 µm² (goals) | 20,298, 19,969 and 164,985 µm²; not met | sign-off runs of `closure_clean`; the top's from its floorplan |
-| Top channel width | at most 12 µm | widest 10.26 µm, the band below the leaf | `flow/lpm_top/floorplan.tcl` check at floorplan |
-| Tap arrivals | within 20 ps at SS | 3.6 ps routed and extracted | `scripts/clock_report.tcl` on `top_tie_lifted` |
-| Clock skew, all flops | 100 ps | 82.7 ps at SS, 74.2 ps at FF | `scripts/clock_report.tcl` on `top_tie_lifted` |
-| Insertion delay | at most 590 ps | 470.6 ps | `scripts/clock_report.tcl` on `top_tie_lifted` |
-| Port registers against the mean arrival | within 30 ps | met in the clock check of every level's sign-off | sign-off runs of `closure_clean` (partitions) and `signoff_closure` (top) |
-| Gate-enable setup margin | about 350 ps | 468.5 to 481.7 ps | `signoff_closure_top` |
-| Hold buffers | under 10% of cell area | tile 5.3%, leaf 6.6%, top 0.5% | `scripts/cell_mix.tcl` on `signoff_closure` |
-| SLVT cells | at most 32% | tile 0.2%, leaf 3.3%, top 0.7% | `scripts/cell_mix.tcl` on `signoff_closure` |
-| Static IR drop | 1.0% per partition, 2.0% top | tile 0.18%, leaf 0.19%; top passes | sign-off runs of `closure_clean` and `signoff_closure` |
-| Scan shift | every chain | all six chains of the top shift through | `scripts/scan_shift.sh` on `signoff_closure` |
-| No unknown control or result output after reset (four-state) | none | RTL and final netlists pass; `scan_out` reads unknown after reset on the final netlists, since each chain ends on a datapath register without reset, and is not judged | `scripts/xcheck.sh` on `signoff_closure` |
-| Idle power | at most 15% of workload power | 7.6% (2.89 mW idle against 38.06 mW, standard cells at TT) | `scripts/idle_power.sh` on `signoff_closure` |
-| DRC and LVS | clean | the tile and the leaf pass both in `closure_clean`, the tile's DRC on 44 of its 220 windows; the tile's ECO router left 72 markers that those runs do not report (listed below); the top passed both in `signoff_closure` | sign-off runs |
-| Hand-off views | every view links, its pins agree and its SDC gives sign-off's slack within 1 ps | 30 checks pass on the `signoff_closure` build, worst difference 0.05 ps | `make handoff-check` (`runs/handoff.rst`) |
+| Throughput | 1 lookup per cycle | 1.00 | bench `+test=workload` in every level's sign-off |
+| Latency | at most 40 cycles | 36 | bench `+test=workload` in every level's sign-off |
+| Setup and hold at SS and FF with OCV, extracted | met | tile setup +23.6 ps, hold +15.0 ps; leaf setup +1.2 ps, hold +10.6 ps; top with the partitions as views setup +44.8 ps, hold +15.1 ps (estimates) | every level's sign-off |
+| Flat timing across the levels | met | func setup +23.9 ps at SS, hold +10.6 ps at FF; every partition port within its budget in both modes at both corners; the worst hop input is `u_tile1/in_data[46]`, +6.5 ps in the flat check and +6.7 ps in the top's own hop report | `scripts/flat_timing.tcl` |
+| Cells | the planned size, tile 14,000, leaf 8,400, top 11,000 (locked) | 6,969, 3,646 and 6,211 at synthesis | every level's sign-off |
+| Utilization, tiles and leaf | 54% | tile 16.6%, leaf 11.5%; not met. The densest floorplan that routes globally (`FLOORPLAN=floorplan_dense`) reaches 17.3% and 13.5% at global route | finish reports; `runs/floorplan_attempts.rst` |
+| Die area | tile 13,750 µm², leaf 12,844 µm², top 117,800 µm² (goals) | 20,298, 19,969 and 164,985 µm²; not met | every level's sign-off |
+| Top channel width | at most 12 µm | widest 10.26 µm, the band below the leaf | `scripts/cell_mix.tcl` on the top |
+| Tap arrivals | within 20 ps at SS | 7.8 ps routed and extracted (22.7 ps at FF) | `scripts/clock_report.tcl` |
+| Clock skew, all flops | 100 ps | 87.3 ps at SS, 83.3 ps at FF | `scripts/clock_report.tcl` |
+| Insertion delay | at most 590 ps | 473.6 ps | `scripts/clock_report.tcl` |
+| Port registers against the mean arrival | within 30 ps | met in the clock check of every level's sign-off; the top's farthest is 12.6 ps from the mean at SS | every level's sign-off; the top's final report |
+| Gate-enable setup margin | about 350 ps | 439.0 to 479.7 ps | the top's final report |
+| Hold buffers | under 10% of cell area | tile 5.5%, leaf 8.0%, top 0.6% | `scripts/cell_mix.tcl` |
+| SLVT cells | at most 32% | tile 1.1%, leaf 2.8%, top 4.4% | `scripts/cell_mix.tcl` |
+| Static IR drop | 1.0% per partition, 2.0% top | tile 0.18%, leaf 0.19%, top 1.73% | every level's sign-off |
+| Scan shift | every chain | all six chains of the top shift through | `scripts/scan_shift.sh` |
+| No unknown control or result output after reset (four-state) | none | RTL and final netlists pass; `scan_out` reads unknown after reset on the final netlists and is not judged | `scripts/xcheck.sh` |
+| Idle power | at most 15% of workload power | 7.0% (2.71 mW idle against 38.82 mW, standard cells at TT) | `scripts/idle_power.sh` |
+| DRC and LVS | clean | every level passes both; the tile's DRC reads 44 of its 220 windows, and its ECO router left 72 markers that no sign-off check reports (listed above) | every level's sign-off |
+| Hand-off views | every view links, its pins agree and its SDC gives sign-off's slack within 1 ps | 30 checks pass, worst difference 0.05 ps; each fault case fails | `make handoff-check`, `make handoff-faults` |
 
 ## Tools
 
