@@ -268,11 +268,11 @@ Review of the closing runs
 --------------------------
 
 The faults below were found in the runs that closed the design, by a query
-on the flat timing and by the sign-off. ``runs/closure.rst`` gives the runs
-that cover them: the partitions of the closing build ``closure_clean``, the
-trial top ``top_hops_trial`` and the flat run ``mixed_flat`` of the closing
-partitions under that top. The closing build's own top did not route, so
-row 23 is covered only by those trials.
+on the flat timing, by the sign-off and by the flow's own checks.
+``runs/closure.rst`` and ``runs/release.rst`` give the runs that found them.
+Each is covered in the release build ``release_1_0``, whose flat timing
+passes every partition budget in both modes at both corners, and whose
+sign-off passes every check but the die-area goals at every level.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +339,8 @@ row 23 is covered only by those trials.
      - Serious
      - The top lifts the scan inputs off the tie net during global
        placement and puts them back before repair.
-     - The top's ``report: place overflow`` line (0 with the net lifted, on
-       the closing partitions); no top built so has finished
+     - The top's ``report: place overflow`` and ``report: route overflow``
+       lines, 0 and 0 in ``release_1_0``
    * - 28
      - The buffers that lead a hop round a block were kept firm through
        every stage, while repair was free to resize them. On the closing
