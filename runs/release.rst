@@ -203,3 +203,95 @@ The flat check and the top's hop report agree on the worst hop within
 0.2 ps (``u_tile1/in_data[46]``, +6.5 and +6.7 ps of margin). The skew
 (87.3 ps) is within 100 ps with 12.7 ps to spare; it was 82.7 ps in
 ``top_tie_lifted``.
+
+Hand-off views
+--------------
+
+``make -j3 handoff`` wrote every level's views from the finished build
+without touching a database, ``make handoff-check`` read them back, and
+``make handoff-faults`` fed each check a broken view:
+
+.. code-block:: text
+
+   PASS handoff_timing lpm_top shift fast: setup slack 4559.47 ps, sign-off 4559.50 ps, difference -0.03 ps
+   PASS handoff_check: 30 checks
+   PASS handoff_faults changed_output_delay: the timing check of lpm_tile failed as it should
+   PASS handoff_faults: every check failed on its broken view and passed on intact views
+
+All 30 checks pass, and the largest difference between a hand-off SDC's
+worst slack and the sign-off's is 0.05 ps. The output-delay fault now moves
+the tile's output budgets by 100 ps (the tile's worst setup path ends at an
+output, so its slack fell from +23.60 to -76.39 ps).
+
+Release runs
+------------
+
+``signoff run --release`` on each level, each into its own folder, on the
+same build:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lpm_tile (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels
+   SIGNOFF FAIL lpm_leaf (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL lpm_top (not signed off): 28 passed; failed: levels, goals; not applicable: lock, frozen, antenna, rebuilt
+
+A release run allows nothing open, so the die-area goals fail there as they
+stand open in the ordinary runs; nothing else fails. The checkout of the
+build lies outside the project's folder, where the sign-off finds no lock
+to compare, so ``lock`` reads N/A in every run of the build;
+``signoff lock`` in the project's own folder at the same commit reads
+``LOCK PASS`` (0 of 3 locked files missing or changed).
+
+Release 1.0
+-----------
+
+Release 1.0 is ``release_1_0`` at commit ``5e91f36``. It is not signed off:
+no level reads SIGNOFF PASS. What it holds:
+
+- Every level passes every check of the sign-off except the die-area goal,
+  and the top also its ``levels`` check, which waits for the partitions.
+- The flat timing across the levels passes in both modes at both corners,
+  with every partition port within its budget, and the clock report passes
+  skew, insertion delay and the tap spread.
+- The hand-off views of every level, built from the final databases and
+  checked as an integrator reads them.
+
+Listed misses, each with its best figure and cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Cause
+     - Run
+   * - ``lpm_tile:goals``, die area 13,750 um2
+     - 20,298 um2 routed and signed off; 19,809 um2 at global route with
+       ``FLOORPLAN=floorplan_dense``
+     - eight memories in a row with every pin on one edge, the channels
+       that their pins need and the band between them take more area than
+       1,400 um2 of cells can fill at 54%
+     - ``release_1_0``; ``runs/floorplan_attempts.rst``
+   * - ``lpm_leaf:goals``, die area 12,844 um2
+     - 19,969 um2 routed and signed off; 18,566 um2 at global route with
+       ``FLOORPLAN=floorplan_dense``
+     - the same memory row and band, with about 950 um2 of cells
+     - ``release_1_0``; ``runs/floorplan_attempts.rst``
+   * - ``lpm_top:goals``, die area 117,800 um2
+     - 164,985 um2
+     - the die follows the partitions' outlines, with channels of at most
+       12 um
+     - ``release_1_0``
+   * - ``lpm_top:levels``
+     - both partitions OPEN on their goals alone
+     - the partitions' goals
+     - ``release_1_0``
+   * - Utilization of the tile and the leaf (``cell_mix``,
+       ``check_floorplan``), 54%
+     - 16.6% and 11.5% routed
+     - as for the die-area goals
+     - ``release_1_0``
+
+Known weaknesses that no check fails on, listed in the README: the tile's
+72 ECO router markers, the three partition inputs over the top's 50 ps slew
+limit, and the flow's -13.5 ps on one budget arc.

@@ -69,7 +69,7 @@ Where `signoff` cannot judge an item, the project's own scripts in `scripts/` st
 
 Run the checks that CI runs with `make ci`. Place every level with `make place`. `make checks` runs the project's own checks alone.
 
-`make -j3 signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off of every level with `--record`, and then the project's own checks. The two partitions are built side by side at eight threads each. Each partition's sign-off starts as soon as its final views exist and runs beside the top's build, which starts only once both partitions are final and uses eight threads. The top's sign-off runs last, on twelve cores. Every level is judged even when an earlier one fails, and the target fails if any run or check does. `build/` should be a link to a folder outside the checkout, and the configurations read the levels from `build/`. On the 15-core machine of that run the whole target took 4 hours 37 minutes (`runs/signoff_clean.rst`); on the machine of `signoff_closure` the partitions took 43 minutes from an empty folder, and in `closure_clean` the leaf took 31 minutes and the tile 41.
+`make -j3 signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off of every level with `--record`, and then the project's own checks. The two partitions are built side by side at eight threads each. Each partition's sign-off starts as soon as its final views exist and runs beside the top's build, which starts only once both partitions are final and uses eight threads. The top's sign-off runs last, on twelve cores. Every level is judged even when an earlier one fails, and the target fails if any run or check does. `build/` should be a link to a folder outside the checkout, and the configurations read the levels from `build/`. In `release_1_0`, on a 15-core machine with 48 GiB, the whole target took 1 hour 43 minutes from an empty build folder: the leaf 23 minutes and the tile 38, the top 31, the top's sign-off 20 and the checks 14 (`runs/release.rst`).
 
 Every level runs floorplan, power grid, placement, scan stitching, clock tree, routing, an ECO on the extracted routed database and finishing, each stage from the saved database of the one before, with one library script for each stage in `flow/lib/`. At the top the ECO first trims the clock branches and trees by threshold flavor alone (`flow/lpm_top/clock_trim.tcl`), which leaves every wire as routed.
 
