@@ -10,7 +10,8 @@ build folder started empty, at commit ``e19f5f9``. Before the top's first
 stage started, the checkout was moved forward to ``5e91f36``, whose only
 change is the top's placement script (``flow/lpm_top/place.tcl``), which no
 partition stage reads. Every stage of the run therefore ran with the files
-of ``5e91f36``. Later commits change documents and records only.
+of ``5e91f36``. Later commits change documents, records and the script that writes the
+integration figures only.
 
 A first build, ``closure_rerun`` (commit ``af9d133``, build folder empty),
 gave the same partitions and stopped in the top's placement. The two
@@ -295,3 +296,6 @@ Listed misses, each with its best figure and cause:
 Known weaknesses that no check fails on, listed in the README: the tile's
 72 ECO router markers, the three partition inputs over the top's 50 ps slew
 limit, and the flow's -13.5 ps on one budget arc.
+
+``make ci`` passes in a clean clone with an empty HOME at commit ``ed043ad``
+(10 of 10 steps, 119 s).

@@ -8,7 +8,7 @@ The picture shows the routed top of `release_1_0` with its partitions as blocks 
 
 ## Status
 
-Release 1.0 is the build `release_1_0` at commit `5e91f36` (`runs/release.rst`): every level rebuilt by `make -j3 signoff` in a clean checkout whose build folder started empty, its hand-off views built by `make -j3 handoff` and checked by `make handoff-check`, and `signoff run --release` on every level. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`). The figures below come from that run; later commits change documents and records only.
+Release 1.0 is the build `release_1_0` at commit `5e91f36` (`runs/release.rst`): every level rebuilt by `make -j3 signoff` in a clean checkout whose build folder started empty, its hand-off views built by `make -j3 handoff` and checked by `make handoff-check`, and `signoff run --release` on every level. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`). The figures below come from that run; later commits change documents, records and the script that writes the integration figures only.
 
 No level is signed off. The sign-off of each level reads SIGNOFF OPEN, with every check passed except these, each on the pending list (`signoff/pending`) with its figure and cause:
 
