@@ -297,5 +297,5 @@ Known weaknesses that no check fails on, listed in the README: the tile's
 72 ECO router markers, the three partition inputs over the top's 50 ps slew
 limit, and the flow's -13.5 ps on one budget arc.
 
-``make ci`` passes in a clean clone with an empty HOME at commit ``ed043ad``
+``make ci`` passes in a clean clone with an empty HOME at commit ``3ced7b4``
 (10 of 10 steps, 119 s).
