@@ -374,7 +374,9 @@ sign-off passes every check but the die-area goals at every level.
        220 windows and reports nothing, so no sign-off check sees the
        markers; which side is right has not been settled.
      - Not settled
-     - None yet. The cause lies in the placement of the new buffers or in
-       their global route, not in the nets' wires.
+     - None yet. A full route of the ECO result in a trial left 5 markers
+       (``tile_eco_full_reroute``), so most of them come from the ECO's
+       incremental route; that route is not in the flow, and has not been
+       timed or signed off.
      - The tile's ``report: eco drc`` line; no DRC over every window of the
        tile has run

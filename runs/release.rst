@@ -40,6 +40,24 @@ database, so no sign-off check reports them. The item stays open (design
 review row 30); the leaf's ECO ends with 0 markers, and its round is never
 entered.
 
+A trial after the build (``tile_eco_full_reroute``) took the tile's ECO
+result, destroyed the wires of all 10,298 signal nets, and routed them
+afresh: global route with no overflow, then the same detailed router and
+passes. It ended with 5 markers (three spacing, two shorts, four of them
+near x = 90 um where the ECO's markers cluster) in 17 minutes at eight
+threads:
+
+.. code-block:: text
+
+   trial: 10298 nets without wires
+   [INFO DRT-0199]   Number of violations = 5.
+   trial: markers 5
+
+So most of the 72 come from the ECO's incremental route, which keeps the
+old guides and wires around the new buffers, and not from the placement of
+those buffers. A full route of the ECO result is a candidate fix; it has
+not been timed or signed off, and it is not in the flow.
+
 The hop buffers resized in place
 --------------------------------
 

@@ -90,3 +90,4 @@ release_1_0_tile,lpm_tile,final,0.000,0.000,0.013,0,72,1452.6,12153,16.6,5e91f36
 release_1_0_leaf,lpm_leaf,final,0.000,0.000,0.010,0,0,965.4,8691,11.5,5e91f36,make -j3 signoff from an empty build folder; sign-off setup +1.2 ps and hold +10.6 ps; SIGNOFF OPEN on goals; release run FAIL on goals alone
 release_1_0_top,lpm_top,final,-0.013,-0.013,0.013,0,0,1665.7,20227,3.7,5e91f36,placement setup +11 ps and overflow 0 with all 232 hop buffers; flow setup -13.5 ps on the budget arc of u_tile1/in_data[46] (hop report margin +6.7 ps); sign-off setup +44.8 ps and hold +15.1 ps at 234.9 mW; SIGNOFF OPEN on levels and goals
 release_1_0_flat,lpm_top,flat,0.000,0.000,0.011,,,,,,5e91f36,flat timing passes in both modes at both corners with every partition port within its budget (func setup +23.9 ps SS and hold +10.6 ps FF; worst hop u_tile1/in_data[46] margin +6.5 ps); skew 87.3 ps SS and 83.3 ps FF; taps within 7.8 ps SS; insertion 473.6 ps
+tile_eco_full_reroute,lpm_tile,route,,,,0,5,,,,af9d133,trial on the ECO result of the tile (the same layout as release_1_0): wires of all 10298 signal nets destroyed and routed afresh (global route overflow 0); 5 router markers where the ECO's incremental route left 72; not timed; not in the flow
