@@ -43,8 +43,8 @@ entered.
 A trial after the build (``tile_eco_full_reroute``) took the tile's ECO
 result, destroyed the wires of all 10,298 signal nets, and routed them
 afresh: global route with no overflow, then the same detailed router and
-passes. It ended with 5 markers (three spacing, two shorts, four of them
-near x = 90 um where the ECO's markers cluster) in 17 minutes at eight
+passes. It ended with 5 markers (three spacing, two shorts, three of them
+near x = 90 um, where several of the ECO's markers lie) in 17 minutes at eight
 threads:
 
 .. code-block:: text
