@@ -156,11 +156,12 @@ each check fails on a broken view. It builds folders of links to the views in
 copy, and expects the check to fail with a message that names the fault.
 The cases are a renamed LEF pin (``in_valid`` of the tile), a LEF pin moved
 by 0.144 um, a Liberty pin removed (``scan_in`` from the tile's slow view),
-output delays 2 ps longer in the tile's SDC and a setup uncertainty 2 ps
+output delays 100 ps longer in the tile's SDC and a setup uncertainty 2 ps
 larger in the leaf's. The same checks are first run on intact links and must
-pass. The output-delay case relies on the tile's worst setup path leaving
-through ``scan_out``, as it does in the current sign-off. The test takes about
-five minutes.
+pass. The output delays move by more than the tile's outputs have in setup
+slack over its worst path, so the worst slack moves wherever that path ends
+(in ``release_1_0`` it ends at an output, and fell from +23.60 to
+-76.39 ps). The test takes about five minutes.
 
 Limits of the views
 -------------------
