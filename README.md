@@ -8,7 +8,7 @@ The picture shows the routed top of `release_1_0` with its partitions as blocks 
 
 ## Status
 
-Release 1.0 is the build `release_1_0` at commit `5e91f36` (`runs/release.rst`): every level rebuilt by `make -j3 signoff` in a clean checkout whose build folder started empty, its hand-off views built by `make -j3 handoff` and checked by `make handoff-check`, and `signoff run --release` on every level. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`). The figures below come from that run; later commits change documents, records and the script that writes the integration figures only.
+Release 1.0 is the build `release_1_0` at commit `5e91f36` (`runs/release.rst`): every level rebuilt by `make -j3 signoff` in a clean checkout whose build folder started empty (the checkout started at `e19f5f9` and was moved to `5e91f36` before the top's first stage; that change is the top's placement script, which no partition stage reads), its hand-off views built by `make -j3 handoff` and checked by `make handoff-check`, and `signoff run --release` on every level. The RTL is frozen at commit `6d5b59b` (`runs/rtl_freeze.rst`). The figures below come from that run; later commits change documents, records and the script that writes the integration figures only.
 
 No level is signed off. The sign-off of each level reads SIGNOFF OPEN, with every check passed except these, each on the pending list (`signoff/pending`) with its figure and cause:
 
@@ -21,7 +21,7 @@ These weaknesses are known and not mended (the first two are rows 30 and 26 of t
 
 - The tile's ECO leaves 72 router markers, 31 of them shorts, 57 of them on nets of the hold buffers that it inserts. Routing those nets again gives the same 72; a full route of the ECO result in a trial left 5 (`runs/release.rst`), so most come from the ECO's incremental route. The sign-off's routing check reads 0 violations and 0 shorts over the whole tile, its LVS passes and its DRC reads 44 of 220 windows, so no sign-off check reports them; a DRC over every window has not run.
 - The partitions are signed off with a `BUFx4` at each input (7 to 17 ps of slew), while the top holds each partition input to 50 ps. Three inputs are over that limit after the top's ECO (`u_tile1/in_data[46]` 94.3 ps, `u_leaf/in_data[64]` 91.5 ps, `u_tile1/in_data[49]` 71.5 ps); the flat timing, which times the partitions' logic with the slews that the top delivers, passes. A transition budget in the partitions' constraints fails the sign-off's `sdc` check.
-- The top's own flow reads setup -13.5 ps on the budget arc of `u_tile1/in_data[46]`, an arc about 20 ps tighter than the budget that the flat check and the top's hop report measure (margin +6.5 and +6.7 ps there).
+- The top's own flow reads setup -13.5 ps on the budget arc of `u_tile1/in_data[46]`, an arc about 20 ps tighter than the budget that the flat check and the top's hop report measure (margin +6.5 and +6.7 ps there). The top's ECO cost that hop at least 27 ps: its slew repair times the nets that it creates without wires, the likely cause.
 - `scan_out` reads unknown after reset on the final netlists, since each chain ends on a datapath register without reset; `scripts/xcheck.sh` does not judge it.
 
 ## Targets and results
