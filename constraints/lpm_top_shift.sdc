@@ -53,8 +53,8 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # Bound rst_n by delay alone, because it is asynchronous to clk. With the synchronizer bypassed, the raw pin reaches
-# every partition's registers, and the tester changes it only while the clock is stopped, so it gets the scan ports'
-# 4000 ps and 1000 ps across the die.
+# every partition's registers and, through the reset pipeline's bypass, req_ready. The tester changes it only while
+# the clock is stopped, so it gets the scan ports' 4000 ps and 1000 ps across the die.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports rst_n]
 # Drop the hold check on rst_n for the same reason.
 set_false_path -hold -from [get_ports rst_n]

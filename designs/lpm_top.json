@@ -52,6 +52,7 @@
       "+test=reset_traffic",
       "+test=reset_pulse",
       "+test=split_write",
+      "+test=test_reset",
       "+test=opcodes",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -23,8 +23,10 @@ module lpm_reset_ctrl (
   assign rst_early_n = test_mode ? rst_sync_n : early_n;
   assign rst_top_n = test_mode ? rst_sync_n : top_n;
 
-  // Take req_ready from the top's reset flop, because a ready flop of its own would equal it and be merged.
-  // It falls on the edge before the first clear, and a transfer taken on that edge is cleared with the rest.
-  assign ready = top_n;
+  // In mission mode, take req_ready from the top's reset flop, because a ready flop of its own would equal it and
+  // be merged. It falls on the edge before the first clear, and a transfer taken on that edge is cleared with the
+  // rest. In test mode the logic takes rst_n on the next edge, so req_ready follows the bypassed reset and is low
+  // on every edge at which rst_n holds the logic in reset.
+  assign ready = test_mode ? rst_sync_n : top_n;
 
 endmodule

@@ -18,6 +18,8 @@ module lpm_tb;
   localparam logic [7:0] RECORD_RESET = 8'h03;
   localparam logic [7:0] RECORD_LABEL = 8'h04;
   localparam logic [7:0] RECORD_WINDOW = 8'h05;
+  localparam logic [7:0] RECORD_TEST_MODE = 8'h06;
+  localparam logic [7:0] RECORD_STOPPED_RESET = 8'h07;
   localparam logic [7:0] RECORD_HEADER = 8'h7f;
   localparam logic [63:0] CASE_MAGIC = 64'h4c50_4d5f_4341_5345;
 
@@ -68,6 +70,8 @@ module lpm_tb;
   int release_edge;
   int reset_offset;
   int reset_width;
+  bit reset_stopped;
+  bit clk_hold;
 
   // Hold the lookups in flight as parallel queues, one field each, because
   // Icarus takes neither unpacked structs nor queues of packed ones
@@ -98,18 +102,28 @@ module lpm_tb;
   realtime quiet_end;
   event never;
 
-  // Clock
+  // Clock. While clk_hold is set, clk stays low, and it rises half a period after clk_hold clears.
   initial begin
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
+    clk_hold = 1'b0;
     fork
       begin
         #(period_ns * 2.0e6);
         fail_now("watchdog: the run did not finish within two million cycles");
       end
     join_none
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_hold) begin
+        wait (!clk_hold);
+        #(period_ns / 2.0);
+      end
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
   end
 
   always @(posedge clk) edges <= edges + 1;
@@ -177,7 +191,12 @@ module lpm_tb;
 
     if (reset_count == 0 || edges < first_reset + 1) return;
 
-    ready_expected = !(edges >= reset_edge + 1 && edges <= release_edge + 2);
+    // In mission mode req_ready is low from edge R+2 to the third edge after release; in test mode on every
+    // edge at which rst_n is low.
+    if (reset_stopped)
+      ready_expected = !(edges >= reset_edge && edges <= release_edge - 2);
+    else
+      ready_expected = !(edges >= reset_edge + 1 && edges <= release_edge + 2);
     if (req_ready !== ready_expected)
       report($sformatf("req_ready is %b, expected %b (reset edge %0d, release edge %0d)",
                        req_ready, ready_expected, reset_edge, release_edge));
@@ -185,7 +204,7 @@ module lpm_tb;
     if (edges < first_reset + 2) return;
 
     // res_data holds the last result, and reset clears it
-    if (edges == reset_edge + 2) held_result = '0;
+    if (edges == (reset_stopped ? reset_edge : reset_edge + 2)) held_result = '0;
     if (res_valid === 1'b0 && res_data !== held_result)
       report($sformatf("res_data is %016h while res_valid is low, expected %016h", res_data, held_result));
     if (res_valid === 1'b1) held_result = res_data;
@@ -257,6 +276,39 @@ module lpm_tb;
     join_none
   endtask
 
+  // Stop the clock after the latest falling edge, drive rst_n and test_mode, and run the clock again, as a
+  // tester does in test mode
+  task automatic set_stopped(logic reset_n, logic test);
+    clk_hold = 1'b1;
+    #(period_ns);
+    rst_n = reset_n;
+    test_mode = test;
+    #(period_ns);
+    clk_hold = 1'b0;
+  endtask
+
+  // Reset in test mode: rst_n low for the given number of edges, changed only while the clock is stopped. The
+  // logic takes its reset value on the first of them, edge E, which drops every lookup in flight, and
+  // req_ready must be low for each of them, E included.
+  task automatic start_stopped_reset(logic [127:0] payload);
+    int low_edges;
+
+    low_edges = int'(payload[31:0]);
+    if (test_mode !== 1'b1) fail_now("a reset with the clock stopped outside test mode");
+    if (low_edges < 1) fail_now("a reset with the clock stopped for no edge");
+    reset_stopped = 1'b1;
+    reset_edge = edges + 1;
+    release_edge = reset_edge + low_edges;
+    if (reset_count == 0) first_reset = reset_edge;
+    reset_count++;
+    $display("[%0d] reset %0d in test mode: rst_n low for edges %0d to %0d", edges, reset_count, reset_edge,
+             release_edge - 1);
+    set_stopped(1'b0, test_mode);
+    drop_lookups();
+    if (reset_count > 1 && req_ready !== 1'b0)
+      report($sformatf("req_ready is %b for edge %0d, at which rst_n holds the logic in reset", req_ready, reset_edge));
+  endtask
+
   // Note a transfer on the coming edge
   task automatic take_transfer();
     case (req_data[127:125])
@@ -308,7 +360,20 @@ module lpm_tb;
           driving = 1'b1;
         end
         RECORD_RESET: begin
+          if (test_mode !== 1'b0) fail_now("a reset with the clock running in test mode");
+          reset_stopped = 1'b0;
           start_reset(item[127:0]);
+          record++;
+        end
+        RECORD_STOPPED_RESET: begin
+          start_stopped_reset(item[127:0]);
+          record++;
+        end
+        RECORD_TEST_MODE: begin
+          if (reset_count > 0 && !(rst_n === 1'b1 && edges >= release_edge + 3))
+            fail_now("test_mode changes before rst_n has been high for four edges");
+          set_stopped(rst_n, item[0]);
+          $display("[%0d] test_mode %b", edges, test_mode);
           record++;
         end
         RECORD_LABEL: begin
@@ -385,6 +450,7 @@ module lpm_tb;
     first_reset = 0;
     reset_edge = 0;
     release_edge = 0;
+    reset_stopped = 1'b0;
     lookups_accepted = 0;
     results_seen = 0;
     lookups_dropped = 0;
@@ -414,8 +480,10 @@ module lpm_tb;
 
     while (!finished) begin
       @(negedge clk);
+      // End a reset in test mode with the clock stopped after its last edge.
+      if (reset_stopped && rst_n === 1'b0 && edges == release_edge - 1) set_stopped(1'b1, test_mode);
       check_outputs();
-      if (reset_count > 0 && edges == reset_edge + 1) drop_lookups();
+      if (reset_count > 0 && !reset_stopped && edges == reset_edge + 1) drop_lookups();
       drive_next();
       if (edges > cycle_limit) fail_now($sformatf("watchdog: still running after %0d cycles", edges));
     end

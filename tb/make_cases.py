@@ -24,6 +24,8 @@ RECORD_IDLE = 0x02
 RECORD_RESET = 0x03
 RECORD_LABEL = 0x04
 RECORD_WINDOW = 0x05
+RECORD_TEST_MODE = 0x06
+RECORD_STOPPED_RESET = 0x07
 RECORD_HEADER = 0x7F
 CASE_MAGIC = int.from_bytes(b"LPM_CASE", "big")
 
@@ -153,6 +155,26 @@ class Case:
         if any(group[1] >= fall - RESEND_WINDOW for group in self.words):
             self.unsettled = True
         return fall, release
+
+    def test_mode(self, value):
+        """Set test_mode with the clock stopped"""
+        self.records.append((RECORD_TEST_MODE, int(value)))
+
+    def stopped_reset(self, low_edges):
+        """In test mode, hold rst_n low for low_edges edges, changing it only with the clock stopped"""
+        assert low_edges >= 1
+        first = self.edge
+        if self.resets:
+            assert first > self.ready_low[1] + 1, "reset before the last one ended"
+        self.records.append((RECORD_STOPPED_RESET, low_edges))
+        # The logic takes its reset value on the first edge, so a lookup is dropped when its result edge comes
+        # no sooner, as after a mission-mode reset whose edge R is two edges earlier.
+        self.resets.append(first - 2)
+        self.ready_low = (first, first + low_edges - 1)
+        self.open_words = {}
+        if any(group[1] >= first - RESEND_WINDOW for group in self.words):
+            self.unsettled = True
+        return first
 
     def resend(self):
         """Repeat every write of the last reset's window from its first part"""
@@ -1505,6 +1527,60 @@ def word_at(tables, target, address):
     return field(line, model.WORD_BITS * (address & 3), model.WORD_BITS)
 
 
+def case_test_reset(folder):
+    """Test mode with scan_en low: resets with the clock stopped, and transfers offered while rst_n is low"""
+    case = Case("test_reset", 21)
+    rng = case.rng
+    case.test_mode(1)
+    case.idle(4)
+    case.stopped_reset(4)
+    case.idle(2)
+
+    # result line 1 holds 0x11, 0x22, 0x33 and 0x44 in its four parts, and root entry 5 gives result index 8
+    tables = model.Tables()
+    tables.results[1] = 0x11 | (0x22 << 64) | (0x33 << 128) | (0x44 << 192)
+    tables.root[5] = root_entry(result=8)
+    case.label("load tables")
+    case.load([tables])
+    key = (5 << 52) | rng.getrandbits(52)
+    hit = model.trie_lookup(tables, key)
+    assert hit == (True, 0x11), hit
+    case.lookup(key, expect=hit)
+    case.idle(60)
+
+    case.label("offer on E")
+    case.stopped_reset(4)
+    case.lookup(key, expect=hit)
+    case.idle(60)
+
+    case.label("offer on E+1")
+    case.stopped_reset(4)
+    case.idle(1)
+    case.lookup(key, expect=hit)
+    case.idle(60)
+
+    case.label("one edge low")
+    case.stopped_reset(1)
+    case.lookup(key, expect=hit)
+    case.idle(60)
+
+    case.label("stream reset")
+    keys = [(5 << 52) | rng.getrandbits(52) for _ in range(60)]
+    for number, each in enumerate(keys):
+        if number == 30:
+            case.stopped_reset(3)
+        case.lookup(each, expect=hit)
+    case.idle(60)
+
+    case.label("mission mode")
+    case.test_mode(0)
+    case.idle(4)
+    for each in keys[:10]:
+        case.lookup(each, expect=hit)
+    case.label("end")
+    case.write(folder)
+
+
 def case_split_write(folder):
     case = Case("split_write", 17)
     rng = case.rng
@@ -1806,6 +1882,7 @@ def main():
     case_reset_traffic(folder)
     case_reset_pulse(folder)
     case_split_write(folder)
+    case_test_reset(folder)
     case_opcodes(folder)
     case_random(folder, 1)
     case_random(folder, 2)
