@@ -9,11 +9,18 @@ tool that cannot be found, a crash or a report that cannot be read is a
 failure, never a pass.
 
 You run them all with ``scripts/run_checks.sh`` after ``make signoff``. It
-writes each log to ``build/checks/logs`` and prints a table of the results. A
-failure whose check is listed in ``signoff/pending`` (under the script's name,
-for example ``flat_timing``, or a full name such as ``cell_mix/lpm_tile``) is
-shown as open, and a listed row under which nothing fails is itself a
-failure.
+writes each log to ``build/checks/logs`` and prints a table of the results.
+``cell_mix`` gives one verdict for each item at each level, such as
+``cell_mix/lpm_tile/hold_buffers`` or ``cell_mix/lpm_top/channels``; an item
+without its verdict line fails. A failure is shown as open only where
+``signoff/pending`` lists the check under its full name, so a listed
+utilization miss holds open that miss and no other item of its level. A listed
+row under which nothing fails, or that names no check, is itself a failure.
+``tests/run_checks_faults.sh`` runs the driver on stub verdicts
+(``CHECKS_STUBS``) and a pending list of its own (``CHECKS_PENDING``), and
+checks that a hold-buffer miss at a partition, SLVT and channel misses at the
+top, a row under the script's name alone, a stale row and a run without item
+lines each fail; ``make ci`` runs it.
 
 Checks and limits
 -----------------
@@ -104,7 +111,9 @@ Flat timing
 
 Each level's netlist is read, the top is linked, and each partition's SPEF is
 read once for every instance with ``-path``. The mode's top-level SDC is read
-with the clock propagated. A port's arrival is taken at the cells next to the
+with the clock propagated. That SDC derates the top's own memories by 10%;
+the check gives the 40 memories of the tiles and the leaf the same 10%, early
+and late, as their own sign-off does, and fails unless it finds all 40. A port's arrival is taken at the cells next to the
 boundary: the loads of the net inside the partition for an input, and its
 driver for an output. The budgets are those of the partition SDCs, derived in
 "Timing constraints" under "Partition port budgets". ``scan_en`` and ``test_mode`` are held by case analysis

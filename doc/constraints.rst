@@ -52,12 +52,19 @@ Clock and modes
 
 The clock is propagated once the flow sets ``::clock_tree_built``. Every
 level applies a 5% derate, early and late, to cells and nets, and 10% to the
-SRAM macros, whose only timing view is typical.
+SRAM macros, whose only timing view is typical. The top's SDCs name only the
+top's own memories, since the partitions' memories are inside their views
+there; the flat check (``scripts/flat_timing.tcl``) reads the partitions'
+netlists and gives their 40 memories the 10% itself.
 
 ``scan_en`` and ``test_mode`` are held by case analysis. In ``func`` this keeps
 the shift path, the clock-gate force and the reset bypass out of the timing.
 In ``shift`` it forces the five partition clock gates on and selects the raw
-``rst_n`` in place of the synchronizer, as the tester sees them. Note that the
+``rst_n`` in place of the synchronizer, as the tester sees them. There
+``rst_n`` also reaches ``req_ready`` through the reset pipeline's bypass; that
+path lies under the same bound on ``rst_n`` as its paths to the registers
+(5000 ps, no hold check, since the tester changes ``rst_n`` only with the
+clock stopped). Note that the
 scan input of a scan flop is timed in ``func`` as well, because OpenSTA does
 not switch the flop's setup arcs by the state of its enable. The scan ports
 therefore carry budgets in both modes.

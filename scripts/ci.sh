@@ -53,6 +53,9 @@ synth_top=$!
 step model_selftest python3 model/selftest.py
 tally $?
 
+step run_checks_faults bash tests/run_checks_faults.sh
+tally $?
+
 # The bench, its coverage and its mutants
 bench_checks=lock,design,bench,coverage,mutants
 step signoff_bench signoff run signoff/lpm_top.toml --only "$bench_checks" --out "$out/bench"

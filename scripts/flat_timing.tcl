@@ -107,6 +107,17 @@ if {[catch {read_sdc constraints/lpm_top_$mode.sdc} message]} {
   give_up "constraints/lpm_top_$mode.sdc: $message"
 }
 
+# The top's constraints derate only the top's own memories by 10%, since the
+# partitions' memories are inside their views there. Give the 32 memories of
+# the tiles and the 8 of the leaf the same 10% that their own sign-off gives.
+set partition_memories [get_cells -hierarchical -quiet -filter "ref_name == fakeram_256x128"]
+if {[llength $partition_memories] != 40} {
+  give_up "found [llength $partition_memories] memories fakeram_256x128, expected 40 in the tiles and the leaf"
+}
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+puts "INFO $check: 10% derate on the [llength $partition_memories] memories of the tiles and the leaf"
+
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which
 # leaves every gated register untimed in shift. Hold the gates' SE at 0
 # instead, so that ENA, which the timer then treats as data, lets the edge
