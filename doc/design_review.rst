@@ -45,9 +45,8 @@ Review of the plan
        the synchronous reset, and a scanned-in enable of 0 stops the shift
        clock.
      - Serious
-     - Valid flops and ``res_valid`` are never gated. Payload gates are
-       enabled by the incoming valid bit ORed with reset and ``test_mode``,
-       inside the partitions as well.
+     - There is no clock gating below the five partition gates, so valid
+       registers and ``res_valid`` take every edge that reaches their level.
      - ``+test=idle``, ``+test=reset_traffic``, ``+test=reset_pulse``, the
        scan shift simulation (not yet run)
    * - 4
@@ -132,9 +131,12 @@ Review of the changed architecture
        flight, so lookups follow the new link to an old line.
      - Serious
      - No hardware fix, because a committed word cannot be recalled. The
-       configuration software sends again every write accepted in the 40 cycles
-       before the reset, from its first part and in the original order,
-       before any dependent lookup.
+       configuration software follows the interface specification's recovery
+       rule ("Staged writes and reset") before any dependent lookup: every
+       write accepted from 40 cycles before ``rst_n`` fell until
+       ``req_ready`` fell, and every word whose last part had not been
+       accepted by then, is sent again from its first part, in the original
+       order.
      - ``+test=reset_traffic``
    * - 12
      - A reset falls between the two parts of a tile word. Reset clears the

@@ -176,10 +176,9 @@ a packet accepted on edge *n* the gates pass these edges:
 
 An idle partition therefore holds no valid bit, and the first lookup after
 any idle time still returns after 36 cycles. The ingress, the root and the
-result stage are never gated. There is no finer clock gating below the
-partition gates: valid registers and ``res_valid`` take every edge that
-reaches their level, and payload registers load only when a valid packet
-enters their stage. The gates are held open from the reset
+result stage are never gated. There is no clock gating below the five
+partition gates, so valid registers and ``res_valid`` take every edge that
+reaches their level. The gates are held open from the reset
 synchronizer's output until the reset has left every partition, and by
 ``test_mode``.
 
@@ -195,7 +194,8 @@ packet in flight and every staged write part and keeps the tables.
 reset takes effect are still delivered. The first transfer accepted after
 release is the one on the fourth edge after the first edge that sees ``rst_n``
 high. The interface specification gives every step in edges. In ``test_mode`` the synchronizer and the
-pipeline are bypassed and ``rst_n`` acts on the next edge.
+pipeline are bypassed, ``rst_n`` acts on the next edge and ``req_ready``
+follows ``rst_n``. ``clk`` may stop between any two edges in either mode.
 
 The configuration software must follow these rules:
 
@@ -204,8 +204,10 @@ The configuration software must follow these rules:
 2. Write every new node and leaf line before the word that links it, and
    change a live line only by one word at a time.
 3. After every reset, send again, from their first part and in their original
-   order, all writes accepted in the 40 cycles before ``rst_n`` fell. Send
-   them before any lookup that depends on them.
+   order, every write accepted from 40 cycles before ``rst_n`` fell until
+   ``req_ready`` fell, and every word whose last part had not been accepted by
+   then. Send them before any lookup that depends on them (interface
+   specification, "Staged writes and reset").
 
 Rule 3 is needed because a write commits at its target's depth in the
 pipeline, from 1 cycle after it is accepted at the root to 34 cycles at the

@@ -10,7 +10,8 @@ significant bit.
 Clock and reset
 ---------------
 
-Every port is synchronous to the rising edge of ``clk`` (1.0 GHz).
+Every port is synchronous to the rising edge of ``clk`` (1.0 GHz). ``clk``
+may stop between any two edges in either mode; every rule here counts edges.
 
 ``rst_n`` is active low and may be asserted and released at any time. It is
 synchronized inside the engine, so the whole design enters reset on one edge
@@ -110,7 +111,14 @@ result while ``res_valid`` is low, and you must not read it then.
 
 In test mode (``test_mode`` high) the reset synchronizer and the reset
 pipeline are bypassed, so ``rst_n`` acts on the next edge. The reset timing
-above holds in mission mode only.
+above holds in mission mode only. With ``scan_en`` low, test mode works as
+mission mode except that ``rst_n`` acts on the next edge: every flop takes
+its reset value, and every packet in flight is dropped, on each edge at which
+``rst_n`` is low, and ``req_ready`` follows ``rst_n``, so it is low on each of
+those edges and no transfer is accepted then. A transfer on the first edge at
+which ``rst_n`` is high again is accepted and processed normally. ``test_mode``
+may change while the clock is stopped once ``rst_n`` has been high for four
+edges; packets in flight go on.
 
 Request packet
 --------------
@@ -316,16 +324,22 @@ Writes commit at different depths of the pipeline. A write accepted on edge
 
 No memory is enabled on edge *R* + 2 or later while the reset lasts. A reset can
 therefore lose any write accepted in the 40 cycles before it, while a later
-write that links to it has already committed. After every reset, the
-configuration software must send again, from their first part and in their
-original order, all writes accepted in the 40 cycles before ``rst_n`` fell,
-before it sends lookups that depend on them.
+write that links to it has already committed; a write accepted on edge *R* or
+*R* + 1 commits nothing, and a word split by the reset keeps its old value.
+The configuration software must therefore follow this recovery rule, and send
+these writes before any lookup that depends on them:
+
+   After every reset, send again, from their first part and in their original
+   order, every write accepted from 40 cycles before ``rst_n`` fell until
+   ``req_ready`` fell, and every word whose last part had not been accepted by
+   then.
 
 Table formats
 -------------
 
 The key is consumed as 12 bits by the root, 7 bits by each tile (the stride)
-and 24 bits by the leaf.
+and 24 bits by the leaf. Unused and reserved bits of table words are ignored;
+the table compiler writes them as zero.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +400,7 @@ Node line
 ~~~~~~~~~
 
 A tile line is 512 bits, made of four 128-bit columns. Bits 2:0 of the line
-give its format, which selects the layout of the other bits. Unused bits
-should be zero.
+give its format, which selects the layout of the other bits.
 
 .. list-table:: Formats
    :header-rows: 1
@@ -460,7 +473,7 @@ modulo 8192 and 512.
    * - 24
      - valid
    * - 23:11
-     - pointer: result index, or child line in bits 8:0
+     - pointer: result index, or child line in bits 8:0, bits 12:9 ignored
    * - 10
      - kind: 0 result, 1 child
    * - 9:7

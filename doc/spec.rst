@@ -243,9 +243,12 @@ Reset drops every packet in flight and clears every valid bit, staging
 register, present bit and wake record. The tables keep their contents. Note
 that a link can commit while the earlier write it points to is dropped,
 because the link's table may commit at a shallower depth. The configuration
-software must therefore assume that a reset lost any write accepted in the 40
-cycles before it, and send those writes again, from their first part and in
-their original order, before it sends lookups that depend on them.
+software must therefore follow the recovery rule of the interface
+specification ("Staged writes and reset") before it sends lookups that depend
+on the writes: "After every reset, send again, from their first part and in
+their original order, every write accepted from 40 cycles before ``rst_n``
+fell until ``req_ready`` fell, and every word whose last part had not been
+accepted by then."
 
 The design has one clock domain and one reset input, ``rst_n``. Only the flops
 of the reset synchronizer (``lpm_reset_sync``) are cleared asynchronously.
@@ -262,7 +265,9 @@ reset on the same edge:
   any logic is in reset.
 
 In ``test_mode`` the synchronizer and the reset registers are bypassed, so the
-reset follows ``rst_n`` and no scanned flop drives a reset.
+reset follows ``rst_n`` and no scanned flop drives a reset. ``req_ready`` then
+follows ``rst_n`` as well, so it is low on every edge at which the logic is
+held in reset.
 
 Clocks and modes
 ----------------
@@ -370,12 +375,8 @@ left every partition, and by ``test_mode``. The enable registers are placed
 beside the gates at the die centre. They are clocked late by the top's tree
 and captured early by the gates (see `Gate-enable setup`_).
 
-Valid flops and ``res_valid`` are never behind a fine-grained clock gate. Only
-payload flops are gated, and their gate is enabled by the valid bit entering
-the stage, ORed with reset and ``test_mode``. A gated valid flop would keep its
-last packet and present it again in every cycle, and a synchronous reset could
-not clear it. The same rule holds for any fine-grained gating inside the
-partitions.
+There is no clock gating below the five partition gates, so valid registers
+and ``res_valid`` take every edge that reaches their level.
 
 Floorplan
 ---------
