@@ -2,6 +2,13 @@
 
 source flow/lib/common.tcl
 
+# The first round runs in the stage's own session, and each later one in a
+# session of its own, from the database that the round before saved
+# (ECO_ROUND, with STAGE_INPUT naming that database). Within one session, the
+# second round's repair found the first round's new nets with global routes
+# that miss pins (EST-0026) and stopped on one of them (RSZ-0074 on the top).
+set first_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+
 load_stage
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
@@ -26,8 +33,9 @@ set ::clock_tree_built 1
 read_constraints
 
 # Trim the clock tree where the level has a script for it, and take the
-# level's flow-only constraints again from the trimmed tree
-if {[file exists flow/$level/clock_trim.tcl]} {
+# level's flow-only constraints again from the trimmed tree. A later round
+# starts from the trimmed tree.
+if {$first_round == 1 && [file exists flow/$level/clock_trim.tcl]} {
   source flow/$level/clock_trim.tcl
   if {[llength [info procs level_constraints]] > 0} {
     level_constraints
@@ -62,11 +70,17 @@ proc estimate_new_wires {} {
 
 lassign [worst] setup hold
 set slews [slew_violators]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $setup $hold [llength $slews]]
+set start_label [expr {$first_round == 1 ? "routed" : "round $first_round starts at"}]
+puts [format "eco: %s setup %.1f ps, hold %.1f ps, %d pins over their slew limit" $start_label $setup $hold \
+  [llength $slews]]
 
-# note the hops' margins where the level has hardened partitions
+# note the hops' margins where the level has hardened partitions; a later
+# round takes the routed database's margins from the first
 set hops_checked [expr {[llength [info procs eco_note_hops]] > 0}]
-if {$hops_checked} {
+set state_file $report_dir/eco_state.tcl
+if {$first_round > 1} {
+  source $state_file
+} elseif {$hops_checked} {
   eco_note_hops
 }
 
@@ -85,7 +99,7 @@ if {![info exists eco_rounds]} {
 set setup_margin $eco_setup_margin
 
 # Nothing to mend: keep the routed database as it is
-if {$setup >= $setup_margin && $hold >= 0 && [llength $slews] == 0} {
+if {$first_round == 1 && $setup >= $setup_margin && $hold >= 0 && [llength $slews] == 0} {
   puts "eco: no violation, database unchanged"
   save_stage
   report_figures eco
@@ -96,8 +110,10 @@ if {$setup >= $setup_margin && $hold >= 0 && [llength $slews] == 0} {
 # extracted wires. The repair commands time a net that they create or change
 # by its global route, so that a new buffer is judged with its wire, and the
 # round after times it by its extracted wire.
-set round 0
-set split 0
+set round [expr {$first_round - 1}]
+if {$first_round == 1} {
+  set split 0
+}
 while {1} {
   incr round
 
@@ -238,6 +254,19 @@ while {1} {
     puts "eco: stopped after $round rounds"
     break
   }
+
+  # Run the next round in a session of its own, from the saved database, and
+  # end this one with it
+  set file [open $state_file w]
+  if {$hops_checked} {
+    puts $file [list set ::routed_hops $::routed_hops]
+  }
+  puts $file [list set split $split]
+  close $file
+  puts "eco: round [expr {$round + 1}] in a new session from $::env(STAGE_OUTPUT)"
+  exec env ECO_ROUND=[expr {$round + 1}] STAGE_INPUT=$::env(STAGE_OUTPUT) \
+    openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/lib/eco.tcl >@ stdout 2>@ stderr
+  exit
 }
 puts "report: eco rounds $round"
 puts "report: eco drc $violations"
