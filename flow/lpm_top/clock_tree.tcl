@@ -299,6 +299,58 @@ proc load_centre {inst} {
   list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
 }
+
+# Give the registers that the tree builder left on a net that also drives
+# tree buffers a leaf buffer of their own, at the middle of those registers, before
+# the buffers are moved to the middle of their loads, so that every register
+# sits one leaf buffer below the branches as the others do. The buffer is
+# named as a leaf buffer, which the clock trim leaves aside. On one build the
+# tree builder hung two result-stage registers about 80 um from a level-3
+# buffer, and their clock slew read 106.5 ps at TT against the 60 ps that
+# sign-off allows.
+set stray 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    # a register's clock pin is an input of use CLOCK; a tree buffer's is a signal
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    } elseif {[$mterm getIoType] eq "INPUT" && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  # A net that drives registers alone is a leaf net, however deep it lies.
+  if {[llength $sinks] == 0 || $buffers == 0} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_point $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set name clkbuf_leaf_stray_$stray
+  set output [clock_net ${name}_out]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  add_clock_buffer $name $tree_buffer $net $output $point
+  puts [format "cts: %d registers on %s beside its tree buffers, now behind %s at %.1f %.1f" \
+    [llength $sinks] [$net getName] $name {*}$point]
+  incr stray
+}
+puts "cts: $stray leaf buffers added for registers beside tree buffers"
+
 set moved 0
 foreach level {leaf 3 2 1 0} {
   foreach inst [$block getInsts] {
@@ -315,6 +367,7 @@ foreach level {leaf 3 2 1 0} {
   detailed_placement
 }
 puts "cts: $moved tree buffers moved to the middle of their loads"
+
 estimate_parasitics -placement
 
 # Time the tree from here on. Sourcing the constraints again moves every
