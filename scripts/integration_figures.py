@@ -173,7 +173,10 @@ for corner, process in CORNERS:
         "spread": r"(PASS|FAIL|INFO) taps +spread (%s) ps \(at most (%s) at the slow corner\)" % (NUMBER, NUMBER),
         "verdict": r"(PASS|FAIL) clock_report (\w+) (\w+)(?::.*)?",
         "drivers": r"INFO clock_report: (\d+) drivers without parasitics, listed in (\S+)",
+        "derate": r"INFO clock_report: 10% derate on the (\d+) memories of the tiles and the leaf",
     }, ignored=[r"Warning \d+:"])
+    if need(found, "derate", path, 1)[0] != ("40",):
+        fail("%s: the partitions' 40 memories are not derated by 10%%" % path)
     mode, read_corner = need(found, "mode", path, 1)[0]
     if (mode, read_corner) != ("func", corner):
         fail("%s is of mode %s at the %s corner" % (path, mode, read_corner))
@@ -251,6 +254,7 @@ for mode in MODES:
             "gates": r"flat_timing: test enable of (\d+) clock gates held at 0",
             "nets": r"flat_timing: (\d+) nets without parasitics, see \S+",
             "drivers": r"INFO flat_timing: (\d+) drivers without parasitics, listed in \S+",
+            "derate": r"INFO flat_timing: 10% derate on the (\d+) memories of the tiles and the leaf",
             "slack": r"(PASS|FAIL) (setup|hold) +WNS (%s) ps, TNS (%s) ps" % (NUMBER, NUMBER),
             "ports": r"(PASS|FAIL) ports (\S+) +mean clock (%s) ps, worst port (\S+) (%s) to (%s) ps against (%s) to (%s), margin (%s) ps"
                      % ((NUMBER,) * 6),
@@ -258,6 +262,8 @@ for mode in MODES:
         }, ignored=[r"Warning \d+:"])
         if need(found, "mode", path, 1)[0] != (mode, corner):
             fail("%s is not of mode %s at the %s corner" % (path, mode, corner))
+        if need(found, "derate", path, 1)[0] != ("40",):
+            fail("%s: the partitions' 40 memories are not derated by 10%%" % path)
         slacks = {kind: (float(wns), verdict) for verdict, kind, wns, tns in need(found, "slack", path, 2)}
         if sorted(slacks) != ["hold", "setup"]:
             fail("%s lacks a setup or a hold line" % path)
@@ -439,25 +445,42 @@ for level in LEVELS:
 # Port budgets from the constraints
 say("port budgets")
 PORTS = r"\[get_ports (\{[^}]+\}|[^\s{}]+?)\]"
+# ports named directly, or by a variable that holds a get_ports
+PORT_ARG = r"(\[get_ports (?:\{[^}]+\}|[^\s{}]+?)\]|\$\w+)"
 SDC_PATTERNS = {
     "create_clock": r"create_clock -name clk -period ([\d.]+) \[get_ports clk\]",
     "set_clock_uncertainty": r"set_clock_uncertainty -(setup|hold) ([\d.]+) \[get_clocks clk\]",
     "set_input_delay": r"set_input_delay \{\*\}\$outside -(max|min) (\S+) %s" % PORTS,
     "set_output_delay": r"set_output_delay \{\*\}\$outside -(max|min) (\S+) %s" % PORTS,
-    "set_input_transition": r"set_input_transition -(max|min) ([\d.]+) %s" % PORTS,
-    "set_load": r"set_load ([\d.]+) %s" % PORTS,
-    "set_driving_cell": r"set_driving_cell -lib_cell (\S+) -pin Y %s" % PORTS,
+    "set_input_transition": r"set_input_transition -(max|min) ([\d.]+|\$\w+) %s" % PORT_ARG,
+    "set_load": r"set_load (?:-pin_load )?([\d.]+) %s" % PORT_ARG,
+    "set_driving_cell": r"set_driving_cell -lib_cell (\S+) -pin Y(?: -input_transition_rise ([\d.]+) -input_transition_fall ([\d.]+))? %s"
+                        % PORT_ARG,
     "set_max_delay": r"set_max_delay -ignore_clock_latency ([\d.]+) -from \[get_ports rst_n\]",
 }
 
 
 def read_sdc(path):
-    sdc = {"variables": {}, "delays": [], "transition": {}, "load": {}, "driver": {}, "uncertainty": {}}
+    sdc = {"variables": {}, "delays": [], "transition": {}, "load": {}, "driver": {}, "driver_edge": {},
+           "uncertainty": {}}
+    port_variables = {}
+
+    def ports(text, number):
+        if text.startswith("$"):
+            if text[1:] not in port_variables:
+                fail("%s line %d: unknown port variable %s" % (path, number, text))
+            return port_variables[text[1:]]
+        return re.fullmatch(PORTS, text).group(1).strip("{}").split()
+
     for number, line in enumerate(read_lines(path), 1):
         line = line.strip()
         match = re.fullmatch(r"set (\w+) (-?[\d.]+)", line)
         if match:
             sdc["variables"][match.group(1)] = float(match.group(2))
+            continue
+        match = re.fullmatch(r"set (\w+) %s" % PORTS, line)
+        if match:
+            port_variables[match.group(1)] = match.group(2).strip("{}").split()
             continue
         command = line.split(" ")[0]
         if command not in SDC_PATTERNS:
@@ -465,7 +488,7 @@ def read_sdc(path):
         match = re.fullmatch(SDC_PATTERNS[command], line)
         if not match:
             fail("%s line %d not parsed: %s" % (path, number, line))
-        values = [value.strip("{}") for value in match.groups()]
+        values = [value.strip("{}") if value is not None else None for value in match.groups()]
         if command == "create_clock":
             sdc["period"] = float(values[0])
         elif command == "set_clock_uncertainty":
@@ -480,14 +503,19 @@ def read_sdc(path):
             for port in values[2].split():
                 sdc["delays"].append((direction, values[0], float(value), re.sub(r"\[\*\]$", "", port)))
         elif command == "set_input_transition":
-            for port in values[2].split():
+            # a slew that a variable gives is the timing views' alone
+            if values[1].startswith("$"):
+                continue
+            for port in ports(match.group(3), number):
                 sdc["transition"][(port, values[0])] = float(values[1])
         elif command == "set_load":
-            for port in values[1].split():
+            for port in ports(match.group(2), number):
                 sdc["load"][re.sub(r"\[\*\]$", "", port)] = float(values[0])
         elif command == "set_driving_cell":
-            for port in values[1].split():
+            for port in ports(match.group(4), number):
                 sdc["driver"][re.sub(r"\[\*\]$", "", port)] = values[0]
+                if match.group(2) is not None:
+                    sdc["driver_edge"][re.sub(r"\[\*\]$", "", port)] = (float(match.group(2)), float(match.group(3)))
         else:
             sdc["max_delay"] = float(values[0])
     if "period" not in sdc or sorted(sdc["uncertainty"]) != ["hold", "setup"] or not sdc["delays"]:
@@ -838,8 +866,13 @@ for group, direction, mode, (low, high), allowed, measured in partition_rows:
         driver = tile_sdc["driver"].get(group)
         if driver is None:
             fail("constraints/lpm_tile_func.sdc has no driving cell on %s" % group)
-        limit = "input delay %s to %s, slew at most %s (the top's limit); the partition is signed off with a ``%s`` driving it" % (
-            ps(low), ps(high), ps(view_limit), driver)
+        edge = tile_sdc["driver_edge"].get(group)
+        load = tile_sdc["load"].get(group)
+        if edge is None or load is None:
+            fail("constraints/lpm_tile_func.sdc gives %s no input edge or load with its driving cell" % group)
+        limit = ("input delay %s to %s, slew at most %s (the top's limit); the partition is signed off with a ``%s``"
+                 " driving it from a %s ps edge through %s fF") % (ps(low), ps(high), ps(view_limit), driver,
+                                                                  ps(max(edge)), ps(load))
     else:
         load = tile_sdc["load"].get(group)
         if load is None:
@@ -879,7 +912,9 @@ text += table(["Mode", "Corner", "Setup WNS (ps)", "Hold WNS (ps)", "Flat check"
 
 text += section("Slew at the partition inputs")
 text += [
-    "The partitions are signed off with a ``%s`` driving every input. The top holds" % tile_sdc["driver"].get("in_*"),
+    "The partitions are signed off with a ``%s`` driving every input from a %s ps edge through %s fF," % (
+        tile_sdc["driver"].get("in_*"), ps(max(tile_sdc["driver_edge"].get("in_*", (0.0,)))), ps(tile_sdc["load"].get("in_*", 0.0))),
+    "which gives the top's limit at the lightest input at the slow corner. The top holds",
     "each partition input to %s ps in its copies of the partition views, and its ECO" % ps(view_limit),
     "reports every pin over that limit with the slow and the fast corner loaded",
     "(``%s/lpm_top/reports/eco_slew.rpt``). The flat check times the partitions' logic" % build,
