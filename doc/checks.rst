@@ -194,6 +194,13 @@ Each check must be seen to fail on a bad input. These were shown to fail:
    * - ``flat_timing.tcl``, ``clock_report.tcl``, ``idle_power.sh``
      - no final netlist or parasitics
      - ``FAIL``, naming each missing file
+   * - ``run_checks.sh``
+     - stub verdicts: a hold-buffer miss at a partition beside a listed
+       utilization miss, SLVT and channel misses at the top, a row under
+       the script's name alone, a stale row, a run without item lines and a
+       missing log (``tests/run_checks_faults.sh``)
+     - ``FAIL run_checks`` in each case, and ``PASS`` with two open on the
+       listed utilization misses alone
    * - ``handoff_check.sh``
      - a renamed and a moved LEF pin, a missing Liberty pin, a longer
        output delay and a larger uncertainty (``make handoff-faults``)
@@ -202,28 +209,34 @@ Each check must be seen to fail on a bad input. These were shown to fail:
 What has run
 ------------
 
-Every script ran at the end of ``make signoff`` in the clean checkout of the
-release build ``release_1_0`` (``runs/release.rst``), on the levels that it
-built, with every level's sign-off layout and parasitics:
+Every script ran at the end of ``make signoff`` in the release build
+``release_1_1`` (``runs/release_1_1.rst``), on the levels that it built,
+with every level's sign-off layout and parasitics:
 
-- The four-state run passes on the RTL and on the final netlists
-  (``scan_out`` reads unknown and is not judged).
+- The four-state run passes on the RTL and on the final netlists, with every
+  ``scan_out`` bit known.
 - The scan shift passes through all six chains of the top.
-- The flat timing passes in both modes at both corners: func setup +23.9 ps
-  at SS and hold +10.6 ps at FF, with every partition port within its
-  budget; the least margin is tile 1's ``in_data[46]``, +6.5 ps at SS.
-- The clock report passes skew (87.3 ps at SS, 83.3 ps at FF), insertion
-  delay (473.6 ps) and the tap spread (7.8 ps at SS).
+- The flat timing passes in both modes at both corners: func setup +25.1 ps
+  at SS and hold +10.2 ps at FF, with every partition port within its
+  budget; the least input margin is tile 2's ``in_best[9]``, +23.2 ps at SS,
+  and the least of all is the leaf's output ``out_data[4]``, +12.7 ps at SS.
+  The 40 memories of the tiles and the leaf take their 10% derate there:
+  the same layout timed without it (the check of commit ``886087a``) gives
+  the same worst slacks, and moves the worst read path of a leaf memory
+  from +317.1 to +306.2 ps in setup at SS and from +183.7 to +172.8 ps in
+  hold at FF.
+- The clock report passes skew (69.0 ps at SS, 77.0 ps at FF), insertion
+  delay (482.9 ps) and the tap spread (12.1 ps at SS).
 - The cell mix passes hold buffers, SLVT and channel widths at every level,
-  and misses utilization in the tile (16.6%) and the leaf (11.5%), both on
-  the pending list.
-- The idle window draws 2.708 mW of standard-cell power, 7.0% of the
-  workload's 38.819 mW.
+  and misses utilization in the tile (16.4%) and the leaf (11.4%), each on
+  the pending list under its own name.
+- The idle window draws 2.793 mW of standard-cell power, 7.2% of the
+  workload's 38.659 mW.
 
 The hand-off checks (``scripts/handoff_check.sh``) ran on the views of that
 build, and all 30 pass with a worst difference of 0.05 ps against the
 sign-off's slack; ``make handoff-faults`` shows each of them failing on its
-broken view (``runs/release.rst``). The earlier runs are in
+broken view. The earlier builds are in ``runs/release.rst``,
 ``runs/signoff_clean.rst``, ``runs/signoff_closure.rst`` and
 ``runs/closure.rst``.
 

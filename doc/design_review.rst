@@ -272,7 +272,7 @@ Review of the closing runs
 The faults below were found in the runs that closed the design, by a query
 on the flat timing, by the sign-off and by the flow's own checks.
 ``runs/closure.rst`` and ``runs/release.rst`` give the runs that found them.
-Each is covered in the release build ``release_1_0``, whose flat timing
+Each is covered in the release build ``release_1_1``, whose flat timing
 passes every partition budget in both modes at both corners, and whose
 sign-off passes every check but the die-area goals at every level.
 
@@ -425,4 +425,26 @@ sign-off passes every check but the die-area goals at every level.
      - Serious
      - None yet. A V4 blockage over each memory outside its pin column is a
        candidate that has not been tried.
-     - The tile's sign-off routing check
+     - The tile's sign-off routing check, which passes in ``release_1_1``;
+       the short is not mended, only absent from that route
+   * - 35
+     - The top's second ECO round ran in the session of the first, found the
+       first round's new nets with global routes that miss pins
+       (``EST-0026``) and stopped in repair on one of them (``RSZ-0074``).
+     - Serious
+     - Each round after the first runs in a session of its own, from the
+       database that the round before saved, as the first round does.
+     - The top's ``eco: round 2 in a new session`` lines in the second pass
+       of ``release_1_1`` (``runs/release_1_1.rst``)
+   * - 36
+     - The tree builder hung two result-stage registers on a level-3 net
+       that also drives leaf buffers, about 80 um from its buffer, and their
+       clock slew read 106.5 ps at TT against 60 ps. The flow checks no
+       clock slew against that limit, and the sign-off's clock check found
+       it.
+     - Serious
+     - Registers on a net that also drives tree buffers get a leaf buffer of
+       their own before the tree's buffers are moved to the middle of their
+       loads.
+     - The top's ``cts:`` lines and the sign-off's clock check, in
+       ``release_1_1``

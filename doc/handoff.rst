@@ -163,8 +163,8 @@ output delays 100 ps longer in the tile's SDC and a setup uncertainty 2 ps
 larger in the leaf's. The same checks are first run on intact links and must
 pass. The output delays move by more than the tile's outputs have in setup
 slack over its worst path, so the worst slack moves wherever that path ends
-(in ``release_1_0`` it ends at an output, and fell from +23.60 to
--76.39 ps). The test takes about five minutes.
+(in ``release_1_1`` it ends at an output, and fell from +19.96 to
+-80.04 ps). The test takes about five minutes.
 
 Limits of the views
 -------------------

@@ -228,7 +228,7 @@ In scan shift (mode ``shift``, 100 MHz) ``scan_en`` and ``test_mode`` are both
 high, and the tester drives and strobes at 40% of its 10 ns cycle. There are
 six chains: chain 0 in the top, chains 1 to 4 in tiles 0 to 3 and chain 5 in
 the leaf. No chain crosses a level, so none needs a lockup latch, and you can
-join them to the chip's chains in any order. In ``release_1_0`` the chains
+join them to the chip's chains in any order. In ``release_1_1`` the chains
 hold 990, 1632 (each tile) and 1193 scan flops, and chain 5 delivers its
 pattern inverted at ``scan_out[5]`` (``scripts/scan_shift.sh``).
 
@@ -284,13 +284,13 @@ the checks behind the figures above:
   utilization, which the row of eight memories with its pin channels cannot
   meet, and the top's also on ``levels``, which waits for the partitions.
   Every other check of every level passes.
-- The partitions are signed off with a ``BUFx4`` driving every input, while
-  the top holds the partition inputs to 50 ps of slew; three inputs are over
-  that after the top's ECO (listed above). The flat timing, which times the
-  partitions' logic with the slews that the top delivers, passes.
-- The tile's ECO leaves 72 router markers that no sign-off check reports:
-  the sign-off's routing check reads none over the whole tile, and its DRC
-  reads 44 of the tile's 220 windows. No DRC over every window has run.
+- The partitions are signed off with every input at the top's 50 ps slew
+  limit, from a ``BUFx4`` model with a 50 ps edge and 11 fF on the port; no
+  partition input is over that limit after the top's ECO. The flat timing,
+  which times the partitions' logic with the slews that the top delivers,
+  passes.
+- The tile's DRC reads 44 of its 220 windows, as the sign-off samples them.
+  No DRC over every window has run.
 - The static drop takes the M9 straps as ideal along their whole length, and
   its memory power is the specification's estimate.
 - Power leaves out glitches, and the memory power rests on typical views.

@@ -1,10 +1,14 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``6d5b59b``, the last commit that changed
-``rtl/``. Every run recorded after it, and every level's final database,
-comes from that RTL. The runs of the first full pass asked for no further
-RTL change:
+The RTL was frozen at commit ``6d5b59b``. Release 1.0 and every run
+recorded up to release 1.1's build come from that RTL. One change followed,
+at commit ``886087a``, in ``rtl/lpm_reset_ctrl.sv`` alone: in test mode
+``req_ready`` takes the bypassed reset, so that no transfer is accepted on
+an edge at which ``rst_n`` holds the logic in reset
+(``runs/release_1_1.rst``). It changes the top only; the tile's and the
+leaf's RTL is as frozen. The runs of the first full pass asked for no
+further RTL change:
 
 * The leaf's misses against the RTL comparison came from the flop mapping,
   which stored inverted data. The mapping now keeps each register's value

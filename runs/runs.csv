@@ -101,3 +101,8 @@ top_eco_trial,lpm_top,eco,0.000,0.000,0.015,,0,1660.1,20140,3.7,83e5b23,new ECO 
 release_1_1_partial_leaf,lpm_leaf,final,0.000,0.000,0.008,,0,958.7,8570,11.4,8390381,clean build stopped before the top; ECO one round with 0 markers; sign-off SIGNOFF OPEN on goals alone: setup +1.9 ps SS and hold +12.6 ps FF; 38.99 mW; IR 0.19%
 release_1_1_partial_tile,lpm_tile,final,0.000,0.000,0.013,,0,,,,8390381,clean build stopped at the top; route stage 16 markers; ECO one round with 192 hold buffers and 0 router markers; sign-off SIGNOFF OPEN on goals alone: setup +20.0 ps SS and hold +13.7 ps FF; 39.7 mW; IR 0.22%; routing LVS and DRC pass
 release_1_1_partial_top,lpm_top,place,,,,,,,,,8390381,stopped at the placement gate: scan_out[1] to [5] unconstrained (FLW-0020) because the partition views of 8390381 carry no scan_out arc; mended in b2f0389
+release_1_1_leaf,lpm_leaf,final,0.000,0.000,0.008,,0,958.7,8570,11.4,7605b67,release build from an empty build folder; ECO one round with 0 markers; redone at 97bf819 with the same sha256; sign-off SIGNOFF OPEN on goals alone: setup +1.9 ps SS and hold +12.6 ps FF; 38.99 mW; IR 0.19%
+release_1_1_tile,lpm_tile,final,0.000,0.000,0.013,,0,1437.8,11930,16.4,7605b67,release build from an empty build folder; route stage 16 markers; ECO one round with 0 markers; redone at 97bf819 with the same sha256; sign-off SIGNOFF OPEN on goals alone: setup +20.0 ps SS and hold +13.7 ps FF; 39.67 mW; IR 0.22%
+release_1_1_top_pass1,lpm_top,eco,,,,,,,,,7605b67,ECO round 1: routed setup 13.3 ps hold 5.9 ps and 5 pins over slew then 14.9 and 14.2 ps with hop u_tile1/in_data[44] fallen from 39.0 to 14.9 ps; round 2 in the same session stopped on RSZ-0074 (load_slew6848/Y) after EST-0026 on 40 pins; mended in 97bf819
+release_1_1_top_pass2,lpm_top,final,0.000,0.000,0.015,,0,1664.4,20169,3.7,97bf819,ECO round 2 in a new session: setup 20.7 ps hold 15.2 ps and hop u_tile1/in_data[44] back to 20.7 ps; sign-off FAIL clocks: clock slew 106.54 ps at TT (at most 60) on u_result_stage.leaf_best[7] and [3] hung on a level-3 net; mended in 2b859c3
+release_1_1_top,lpm_top,final,0.000,0.000,0.014,,0,1665.9,20167,3.7,2b859c3,release build; top from its clock tree at 2b859c3 with one leaf buffer for 2 registers; routed setup 6.7 ps hold 7.3 ps and 4 pins over slew; ECO one round: setup 21.1 ps hold 13.5 ps and 0 pins over slew and worst hop u_tile2/in_best[9] 21.1 ps; 0 markers; sign-off SIGNOFF OPEN on levels and goals: setup +25.1 ps SS and hold +13.0 ps FF; IR 1.73%
