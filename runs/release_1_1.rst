@@ -290,7 +290,18 @@ signoff/lpm_top.toml --only design,bench``):
    [180] MISMATCH lookup 2 accepted on edge 140: no result within 40 cycles
    FAIL  bench        13 of 14 items passed, 12 s
 
-With the change all 14 bench runs pass.
+With the change all 14 bench runs pass. In ``release_1_1`` the new path is
+timed in mode ``shift`` under that bound (the flat netlists at SS):
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port)
+   Endpoint: req_ready (output port clocked by clk)
+   Path Group: path delay
+      486.4   data arrival time
+   5000.0 5000.0   max_delay
+   -450.0 4550.0   output external delay
+          4063.6   slack (MET)
 
 Pending rows by item
 --------------------
@@ -577,6 +588,10 @@ difference 0.05 ps against the sign-off's slack) and ``make handoff-faults``
    SIGNOFF FAIL lpm_tile (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF FAIL lpm_leaf (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF FAIL lpm_top (not signed off): 29 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt
+
+``make ci`` in a clean clone with an empty ``HOME`` (``.ci/run``) at
+``19d182d``: 11 passed, 0 failed, in 121 s, the stub test of the checks'
+driver among them.
 
 Not run or not settled
 ----------------------
