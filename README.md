@@ -19,7 +19,7 @@ Release 1.1 differs from release 1.0 as follows:
 - The ECO times every net that its repair touches by its incremental global route, extracts and repeats, each round after the first in a session of its own; at the top a round may not leave a hop more than 1 ps below its routed margin under 20 ps. Every detailed route of the ECO starts from the database, so the router's marker count equals the sign-off's.
 - The top's flow counts each partition's budget from its late clock, as the flat check does.
 - Each `scan_out` is gated with `test_mode`, so it reads 0 in mission mode, and `scripts/xcheck.sh` judges every bit.
-- Registers that the tree builder leaves on a top clock net above the leaf level get a leaf buffer of their own.
+- Registers that the tree builder leaves on a top clock net beside tree buffers get a leaf buffer of their own, which keeps their clock slew under the sign-off's 60 ps.
 
 The sign-off of each level reads SIGNOFF OPEN, with every check passed except these, each on the pending list (`signoff/pending`) with its figure and cause:
 
